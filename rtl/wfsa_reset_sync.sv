@@ -15,7 +15,11 @@ module wfsa_reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
-  // Scan takes the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // Scan takes the reset straight from the port. With rst_in_n low the stages
+  // are already clear, so an OR does the work of a multiplexer. Written so,
+  // the port reaches the output only through a gate that test_mode closes,
+  // and no consensus term of a multiplexer can carry the raw reset past the
+  // stages in functional mode.
+  assign rst_out_n = stage[1] | (test_mode & rst_in_n);
 
 endmodule
