@@ -364,7 +364,10 @@ down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one 64-bit words.
 Tile buffer writes go through the fill path and reads through the tiles'
 bank ports, and each tile compares its own four banks.
 A fail bit is set by any read that differs from the expected word.
-BIST takes about 1,500 ``core_clk`` cycles once traffic has drained.
+If no span is unfinished and no fill has been accepted in the four cycles
+before ``fill_ready`` falls for BIST, ``span_ready`` and ``fill_ready`` stay
+low for exactly 1,356 ``core_clk`` cycles, and never for fewer when traffic
+must drain first.
 
 Resets
 ------

@@ -35,7 +35,8 @@ Run                     Core cycles  Notes
 ``test=desc``           6,252        descriptor writes during traffic and
                                      during table loads
 ``test=fill_order``     1,880        fills meeting lane reads on one word
-``test=bist``           4,640        BIST started in mid-traffic
+``test=bist``           6,109        BIST started in mid-traffic, then a
+                                     second one once traffic has stopped
 ``test=bist_stuck``     about 5,000  a stuck bit in tile 5 bank 2, then a
                                      second BIST after the fault has gone
 ``test=reset_core``     4,138        core reset alone, transfers in the first
@@ -59,26 +60,29 @@ Coverage and mutants
 The sign-off command's coverage check passes at both levels (90% of lines
 and branches).
 Its mutant check passes at both levels.
-At the top 29 of 30 mutants over all modules and 19 of 20 in control logic
-are caught, and at the tile 28 of 30 and 20 of 20.
-Four survivors remain, and each changes nothing that the interface document
-defines at the top's ports.
+At the top 29 of 30 mutants over all modules and 20 of 20 in control logic
+are caught (sign-off's mutant run on the RTL of commit 46309fe), and at the
+tile 28 of 30 and 20 of 20.
+The drain wait of the BIST controller shortened by one cycle survived until
+the bench checked the exact BIST length at the ports (interface
+specification, section Memory BIST); ``test=bist`` and ``test=bist_stuck``
+now catch it.
+Three survivors remain, and each changes nothing that the interface
+document defines at the top's ports.
+We compared the first at every top and tile output over all twelve runs,
+cycle by cycle, and the others by reasoning only.
 
 =====================================  ========================================
 Survivor                               Why no port shows it
 =====================================  ========================================
-``wfsa_mbist``: the ``FINISH`` wait    The tiles' ``bist_en`` falls at the
-always ends (``out_en``)               first ``FINISH`` cycle instead of 15
-                                       cycles later. The last compare is
-                                       already in ``bist_fail`` and the status
-                                       still latches at the end, while the
-                                       ready outputs stay low until busy falls.
-``wfsa_mbist``: drain wait of 6        The preparation is one cycle shorter.
-cycles instead of 7                    Every enable settles within 3 cycles
-                                       and the first march element only
-                                       writes, so only done comes a cycle
-                                       sooner, and the BIST length is not
-                                       specified exactly.
+``wfsa_mbist``: the ``FINISH`` wait    The tiles' ``bist_en`` falls 15 cycles
+always ends (``out_en``)               early. In those cycles ``bist_rd`` is
+                                       low and no tile holds a job, since
+                                       ``span_ready`` stays low while BIST is
+                                       busy, so ``bank_ren`` stays low and the
+                                       gated ``bank_raddr`` register does not
+                                       load. Every top and tile output matched
+                                       the original in all twelve runs.
 ``wfsa_tile_issue``: row fraction      With no lane reading, every texel
 0x80 instead of 0 for a pair without   difference is zero, so the fraction
 a read                                 multiplies zero. It exists to keep

@@ -20,6 +20,10 @@ module wfsa_tb;
   localparam bit [8:0] BIST_CTRL = 9'h100;
   localparam bit [8:0] BIST_STAT = 9'h101;
 
+  // BIST that starts with nothing in flight
+  localparam int BIST_READY_LOW = 1356;  // cycles that both readies stay low
+  localparam int BIST_FILL_QUIET = 4;    // cycles before the fall with no fill accepted
+
   // CLOCKS AND RESETS
 
   real  core_period = 1.0;
@@ -140,6 +144,11 @@ module wfsa_tb;
   bit            ready_reported;
   bit            watch_ready;            // record readies while BIST should hold them low
   longint        ready_seen_ps;
+  longint        last_fill_cycle = -1000;
+  bit            fill_ready_seen = 0;
+  longint        bist_fall_cycle = -1;   // fill_ready fell for BIST, -1 outside one
+  bit            bist_quiet_start = 0;
+  int            bist_windows = 0;       // BIST windows measured at fill_ready
 
   int            reg_resets;
   longint        ack_rise_ps;
@@ -223,6 +232,31 @@ module wfsa_tb;
         ready_seen_ps = now_ps();
     end
 
+    // BIST length at the ready outputs
+    if (core_rst_n !== 1'b1 || !started) begin
+      fill_ready_seen = 0;
+      bist_fall_cycle = -1;
+    end else begin
+      if (fill_ready_seen && fill_ready === 1'b0) begin
+        bist_fall_cycle = cycle;
+        bist_quiet_start = model.spans.size() == 0 && cycle - last_fill_cycle > BIST_FILL_QUIET;
+      end
+      if (bist_fall_cycle >= 0 && bist_quiet_start && span_ready !== fill_ready)
+        fail($sformatf("span_ready %b and fill_ready %b differ %0d cycles into a BIST started with nothing in flight",
+                       span_ready, fill_ready, cycle - bist_fall_cycle));
+      if (bist_fall_cycle >= 0 && fill_ready === 1'b1) begin
+        if (bist_quiet_start && cycle - bist_fall_cycle != BIST_READY_LOW)
+          fail($sformatf("readies low for %0d cycles in a BIST started with nothing in flight, expected %0d",
+                         cycle - bist_fall_cycle, BIST_READY_LOW));
+        if (cycle - bist_fall_cycle < BIST_READY_LOW)
+          fail($sformatf("readies low for %0d cycles in a BIST, fewer than %0d", cycle - bist_fall_cycle,
+                         BIST_READY_LOW));
+        bist_windows++;
+        bist_fall_cycle = -1;
+      end
+      fill_ready_seen = fill_ready === 1'b1;
+    end
+
     // pixel port
     if (core_rst_n === 1'b1) begin
       if (pix_held && (pix_valid !== 1'b1 || pix_data !== pix_held_data))
@@ -281,6 +315,8 @@ module wfsa_tb;
       span_data <= span_offer.data;
 
     // fill port
+    if (fill_valid && fill_ready === 1'b1)
+      last_fill_cycle = cycle;
     if (fill_valid && fill_ready === 1'b1 && fill_kind != FILL_NONE) begin
       model.fill(fill_addr, fill_keep, fill_data);
       fills_accepted++;
@@ -694,14 +730,15 @@ module wfsa_tb;
 
   // BIST
 
-  // Start BIST in mid-traffic, poll until done and check the status
-  task automatic run_bist(bit [35:0] expected_fails, bit [63:0] status_before = 64'h0);
+  // Start BIST, poll until done and check the status. With idle set, nothing may be in flight at the start.
+  task automatic run_bist(bit [35:0] expected_fails, bit [63:0] status_before = 64'h0, bit idle = 0);
     bit [63:0] status;
     bit [63:0] rdata;
     longint    start_ps;
     longint    last_busy_ps;
     longint    request_ps;
     int        polls;
+    int        windows_before;
 
     reg_read_word(BIST_STAT, status);
     if (status !== status_before)
@@ -712,6 +749,7 @@ module wfsa_tb;
     span_queue.delete();
     while (span_offer != null && !(span_offer.blank[0] && span_offer.blank[1]))
       @(core_tick);
+    windows_before = bist_windows;
     reg_write_word(BIST_CTRL, 64'h1);
     model.bist_busy = 1;
     start_ps = now_ps();
@@ -747,6 +785,10 @@ module wfsa_tb;
         fail("BIST still busy after 400 polls");
     end
     watch_ready = 0;
+    if (bist_windows != windows_before + 1)
+      fail("bench: BIST not seen as one low window of fill_ready");
+    if (idle && !bist_quiet_start)
+      fail("bench: BIST meant to start idle had traffic in flight");
     if (ready_seen_ps >= 0 && ready_seen_ps < last_busy_ps)
       fail($sformatf("span_ready or fill_ready high at %.3f ns while BIST was busy", ready_seen_ps / 1000.0));
     if (status[1] !== 1'b1)
@@ -1183,7 +1225,7 @@ module wfsa_tb;
     wait_idle();
   endtask
 
-  // BIST in mid-traffic, then tables and window rewritten and traffic again
+  // BIST in mid-traffic, traffic again over rewritten tables and window, then BIST with nothing in flight
   task automatic test_bist(bit stuck);
     string     macro;
     int        stuck_bit;
@@ -1237,7 +1279,7 @@ module wfsa_tb;
         if ($realtime >= stuck_until)
           fail($sformatf("bench: the first BIST ended at %.3f ns, after +stuck_until_ns", $realtime));
         #(stuck_until - $realtime);
-        run_bist('0, {28'h0, expected_fails[35:2], 2'b10});
+        run_bist('0, {28'h0, expected_fails[35:2], 2'b10}, 1);
       end
       return;
     end
@@ -1251,6 +1293,10 @@ module wfsa_tb;
     traffic_on = 0;
     background = BACKGROUND_NONE;
     wait_idle();
+
+    // a second BIST with nothing in flight has an exact length
+    wait_cycles(20);
+    run_bist('0, 64'h2, 1);
   endtask
 
   // Core reset in mid-traffic and mid register access
