@@ -56,7 +56,11 @@ def main():
         if before != after:
             sys.exit(f"{view}: timing tables changed")
 
-        (folder / view.name).write_text(text)
+        # Written only when its content changes, so that what reads it is not
+        # redone for a new date alone.
+        target = folder / view.name
+        if not target.exists() or target.read_text() != text:
+            target.write_text(text)
         print(f"{view.name}: {groups} power groups and {attributes} leakage attributes removed")
 
 

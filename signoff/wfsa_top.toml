@@ -26,11 +26,14 @@ name = "shift"
 sdc = ["flow/constraints/wfsa_top_shift.sdc"]
 
 # MACROS
-# The memories' views are run-time copies with their timing unchanged and
-# every power group and the leakage removed, so that macro power is exactly
-# the specification's estimate (make macro-views).
+# The memories' Liberty views are run-time copies with their timing unchanged
+# and every power group and the leakage removed, so that macro power is
+# exactly the specification's estimate. The tile buffer's LEF is the copy
+# that the layout is made with, M4 obstructed up to its pin edge (make
+# macro-views).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macro-views/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 lib = { slow = "build/macro-views/fakeregfile_128x64.lib", typical = "build/macro-views/fakeregfile_128x64.lib", fast = "build/macro-views/fakeregfile_128x64.lib" }
 
@@ -103,7 +106,7 @@ reason = "test_mode is held for the whole of a test and is 0 in functional opera
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "wfsa_tile/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out and every tile's scan_in low, and the stitcher drives each tile's scan_in from the chain, which the tile reads only with scan_en high"
