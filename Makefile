@@ -90,28 +90,50 @@ handoff-tile: tile-views
 	cp $(TILE_VIEWS)/wfsa_tile.lef $(addprefix $(TILE_VIEWS)/wfsa_tile_,$(addsuffix .lib,$(TILE_VIEW_CORNERS))) $(HANDOFF)/wfsa_tile/
 	cp flow/constraints/wfsa_tile.sdc flow/constraints/wfsa_tile_shift.sdc $(HANDOFF)/wfsa_tile/
 
+# The top's abstract and one timing model a corner, each corner in a session
+# of its own, read with the tile's view of the same corner.
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := slow typical fast
+
+.PHONY: top-handoff-views
+top-handoff-views:
+	test -s $(TOP_RESULTS)/6_final.odb
+	test -s $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(TOP_HANDOFF_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	    $(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	        VIEW_CORNER=$$corner TOP_HANDOFF_VIEWS=$(CURDIR)/$(TOP_HANDOFF_VIEWS) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) || exit 1; \
+	done
+	test -s $(TOP_HANDOFF_VIEWS)/wfsa_top.lef
+
 # The top's parasitics come from its sign-off run, which extracts them afresh.
-handoff-top:
+handoff-top: top-handoff-views
 	test -s $(TOP_GDS)
 	mkdir -p $(HANDOFF)/wfsa_top
 	cp $(TOP_GDS) $(TOP_RESULTS)/6_final.v flow/constraints/wfsa_top.sdc flow/constraints/wfsa_top_shift.sdc $(HANDOFF)/wfsa_top/
+	cp $(TOP_HANDOFF_VIEWS)/wfsa_top.lef $(addprefix $(TOP_HANDOFF_VIEWS)/wfsa_top_,$(addsuffix .lib,$(TOP_VIEW_CORNERS))) $(HANDOFF)/wfsa_top/
 	cp $(TOP_BUILD)/signoff/parasitics/*.spef $(HANDOFF)/wfsa_top/
 
-# MACRO VIEWS FOR SIGN-OFF
-# Timing as shipped, no power data, so that sign-off adds exactly the
-# specification's estimate for each memory.
+# MACRO VIEWS
+# Liberty for sign-off: timing as shipped, no power data, so that sign-off
+# adds exactly the specification's estimate for each memory.
+# LEF of the tile buffer for layout and sign-off: M4 obstructed up to the pin
+# edge, as in the descriptor SRAM's abstract, so that the router keeps its
+# vias and jogs off the strip that holds the ends of the buffer's M4 rails.
 MACRO_VIEWS := build/macro-views
 KIT_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+KIT_BUFFER_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 .PHONY: macro-views
 macro-views:
 	python3 scripts/macro_views.py --out $(MACRO_VIEWS) $(KIT_MACRO_LIBS)
+	python3 scripts/macro_lef.py --macro fakeregfile_128x64 --layer M4 --out $(MACRO_VIEWS) $(KIT_BUFFER_LEF)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. It runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio check-targets
+signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio check-targets flat-timing
 
 signoff-tile: tile-views tile-sources
 	signoff run signoff/wfsa_tile.toml -j 8 --out $(TILE_BUILD)/signoff
