@@ -49,6 +49,53 @@ check-targets:
 	    $(if $(wildcard $(CHECK_ROUTED_TOP)),--skew-figures $(foreach corner,$(CHECK_CORNERS),$(CHECKS_BUILD)/targets/skew_$(corner).txt)) \
 	    | tee $(CHECKS_BUILD)/targets/result.txt
 
+# FLAT TIMING ACROSS THE HIERARCHY
+# The routed top with the tile's netlist in each instance, each with the
+# tile's parasitics by path, both from sign-off's own extraction at each
+# corner, in both modes. Setup is judged at SS and hold at FF; the register
+# skew across tiles and top in functional mode at both.
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_RC_slow := SS
+FLAT_RC_fast := FF
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := flow/constraints/wfsa_top_shift.sdc
+FLAT_SKEW_LIMIT_PS ?= 100
+FLAT_TOP_PARASITICS ?= $(TOP_BUILD)/signoff/parasitics
+FLAT_TILE_PARASITICS ?= $(TILE_BUILD)/signoff/parasitics
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+FLAT_RUN = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call CHECK_LIBRARIES,$(1))" \
+           FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_PARASITICS)/$(FLAT_RC_$(1)).spef) \
+           FLAT_TILE_NETLIST=$(abspath $(CHECK_TILE_NETLIST)) FLAT_TILE_SPEF=$(abspath $(FLAT_TILE_PARASITICS)/$(FLAT_RC_$(1)).spef) \
+           FLAT_SDC=$(abspath $(or $(4),$(FLAT_SDC_$(2)))) FLAT_SKEW_LIMIT_PS=$(or $(5),$(FLAT_SKEW_LIMIT_PS)) \
+           FLAT_FIGURES=$(abspath $(3))/$(1)_$(2).txt \
+           $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+
+# Every corner and mode runs; the target fails if any run fails.
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)
+	status=0; \
+	for run in "slow func" "fast func" "slow shift" "fast shift"; do \
+	    set -- $$run; \
+	    if $(call FLAT_RUN,$$1,$$2,$(FLAT_BUILD)); then result=PASS; else result=FAIL; status=1; fi; \
+	    grep -E '(PASS|FAIL)$$' $(FLAT_BUILD)/$$1_$$2.log; \
+	    echo "flat timing $$1 $$2: $$result"; \
+	done; \
+	exit $$status
+
+# A clock of 500 ps in a copy of the functional constraints must fail setup,
+# and a skew limit of 1 ps must fail the skew.
+flat-timing-bad:
+	rm -rf $(FLAT_BUILD)-bad
+	mkdir -p $(FLAT_BUILD)-bad
+	sed -E 's/^(create_clock -name core_clk -period) 1000 /\1 500 /' $(TOP_SDC) > $(FLAT_BUILD)-bad/fast_clock.sdc
+	! cmp -s $(TOP_SDC) $(FLAT_BUILD)-bad/fast_clock.sdc
+	$(call FLAT_RUN,slow,func,$(FLAT_BUILD)-bad,$(FLAT_BUILD)-bad/fast_clock.sdc,1); test $$? -ne 0
+	grep -E '^setup func slow .*FAIL$$' $(FLAT_BUILD)-bad/slow_func.log
+	grep -E '^register skew slow .*FAIL$$' $(FLAT_BUILD)-bad/slow_func.log
+
 # BAD INPUTS
 # Every line must fail, and on its figure rather than on a missing file.
 # With no routed top the skew line can only fail as not measured.

@@ -50,7 +50,7 @@ top-views: tile-place
 # SYNTHESIS
 # The tile is a black box, timed by its slow view.
 .PHONY: top-synth
-top-synth: top-views
+top-synth: top-views macro-views
 	mkdir -p $(TOP_SYNTH) $(TOP_RESULTS) $(TOP_LOGS)
 	$(TOP_FLOW) -s $(addprefix print-,$(TOP_SETTINGS)) > $(TOP_SYNTH)/settings.txt
 	$(SYNTHESIS_TOOL) tools/synth.tcl $(TOP_SYNTH)/settings.txt $(TOP_SYNTH) 2>&1 | tee $(TOP_SYNTH)/synth.log
