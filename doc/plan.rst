@@ -134,6 +134,11 @@ behavioural models.
 Their views are typical only, so timing through them carries a 10% derate,
 and every figure that rests on them is an estimate.
 A read and a write of one word in one cycle return the old word.
+The tile buffer's abstract leaves a 0.1 um strip of M4 unobstructed along its
+pin edge, and the ends of its wide M4 supply rails lie in that strip.
+Layout and sign-off therefore use a run-time copy whose M4 obstruction
+reaches the pin edge, as the descriptor SRAM's does, with pins and rails
+unchanged.
 
 Clocks, modes and resets
 ------------------------
@@ -228,6 +233,14 @@ A west block and an east block close the ends.
 * ``comp_in`` enters the south logic band near the middle of the die, its
   first stage is there and its second in the north logic band above it.
   The bus crosses the tiles on M7.
+
+Placement regions put the collector into the east block, the composition
+stages under their pins and each tile's pair repeaters under its pair pins
+during global placement.
+They are removed before the first repair, so that port, clock and hold
+buffers can sit next to the cells they serve.
+Routing blockages keep M7 over the tiles for the bus and the straps, and
+they are removed from the routed layout.
 
 With ``A`` the tile's area at 58% utilization, ``s`` the strip height
 (about 48 um), ``c`` the channel width and ``w_w + w_e`` the end blocks, the

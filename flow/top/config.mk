@@ -28,8 +28,14 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
 export DONT_USE_CELLS
 
 # MACROS
-export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeregfile_128x64.lef $(MACRO_DIR)/lef/fakeram7_128x64.lef $(TILE_LEF)
-MACRO_LIBS = $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib $(MACRO_DIR)/lib/NLDM/fakeram7_128x64.lib
+# The tile buffer's LEF is a run-time copy with M4 obstructed up to its pin
+# edge (make macro-views). The kit's abstract leaves a 0.1 um strip there
+# with the ends of its wide M4 rails in it, and the router's vias and jogs in
+# that strip broke spacing to the rails at most of its pins.
+MACRO_VIEWS_DIR = $(PROJECT_DIR)/build/macro-views
+BUFFER_LEF = $(MACRO_VIEWS_DIR)/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(BUFFER_LEF) $(MACRO_DIR)/lef/fakeram7_128x64.lef $(TILE_LEF)
+export MACRO_LIBS = $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib $(MACRO_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # CORNERS
 export CORNERS = slow fast
@@ -71,6 +77,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tile_blockage.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
+# ECO ON THE ROUTED TOP
+# Hold is repaired on extracted parasitics before the fillers go in.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis.
@@ -91,9 +101,11 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/scan_ports.tcl
 # RESTARTS
 # The flow does not watch this file, the shared geometry or the scan hooks,
 # so a change of these restarts it at the stage that reads them.
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb: $(BUFFER_LEF)
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_1_floorplan.odb: $(TOP_FLOW_DIR)/config.mk \
     $(TOP_FLOW_DIR)/geometry.tcl $(PROJECT_DIR)/flow/scan/swap.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan/stitch.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_4_place_resized.odb: $(TOP_FLOW_DIR)/scan_ports.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.odb: $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -1,3 +1,14 @@
+# PLACEMENT REGIONS
+# The regions only steer global placement. Cells added later, such as port
+# buffers, repair, clock tree and hold buffers, belong to no region, and the
+# placer keeps them out of every region: the pixel outputs' buffers sat 80 um
+# west of the east block, with 300 um of wire each, and the collector's
+# clock and hold buffers sat outside it. Once global placement has put the
+# members in place, the regions are removed.
+set regions [[ord::get_db_block] getRegions]
+foreach region $regions { odb::dbRegion_destroy $region }
+puts "placement regions removed: [llength $regions]"
+
 # SCAN OUTPUT BUFFERS
 # Stitching moves each scan_out port onto the last flop of its chain, or onto
 # a tile's own scan_out, and drops the buffer that placement had put there.
@@ -16,3 +27,12 @@ foreach port [$block getBTerms] {
         -buffer_name scan_out_buffer_$index -net_name scan_out_chain_$index
     puts "buffered [$port getName]"
 }
+
+# SCAN ENABLE TREE
+# scan_en is held low by case analysis here, and repair_design leaves the net
+# of such a port unbuffered. Without a tree of its own, scan_en reached the
+# SE pins of the east block at 0.41 ns against a limit of 0.32 ns. Its case
+# analysis is lifted while its tree is built.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
