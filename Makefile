@@ -102,7 +102,7 @@ top-handoff-views:
 	mkdir -p $(TOP_HANDOFF_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
 	    $(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	        VIEW_CORNER=$$corner TOP_HANDOFF_VIEWS=$(CURDIR)/$(TOP_HANDOFF_VIEWS) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) || exit 1; \
+	        VIEW_CORNER=$$corner TOP_HANDOFF_VIEWS=$(TOP_HANDOFF_VIEWS) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) || exit 1; \
 	done
 	test -s $(TOP_HANDOFF_VIEWS)/wfsa_top.lef
 

@@ -61,11 +61,13 @@ proc figure {name value} {
     puts [format "%-28s %s" $name $value]
 }
 
-# Worst slack of a set of paths; "none" when the set holds no path.
+# Worst slack of a set of paths over every path group, in ns; "none" when
+# the set holds no path.
 proc worst {kind args} {
     set paths [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]
     if {![llength $paths]} { return none }
-    return [format %.4f [expr {[get_property [lindex $paths 0] slack] / 1000.0}]]
+    set slacks [lmap path $paths { get_property $path slack }]
+    return [format %.4f [expr {[tcl::mathfunc::min {*}$slacks] / 1000.0}]]
 }
 
 proc judge {name value limit} {
