@@ -72,17 +72,19 @@ FLAT_RUN = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call CHECK_LIBRARIES,$(1
            $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 # Every corner and mode runs; the target fails if any run fails.
+FLAT_RUNS := slow_func fast_func slow_shift fast_shift
+flat_part = $(word $(2),$(subst _, ,$(1)))
+
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
 	rm -rf $(FLAT_BUILD)
 	mkdir -p $(FLAT_BUILD)
 	status=0; \
-	for run in "slow func" "fast func" "slow shift" "fast shift"; do \
-	    set -- $$run; \
-	    if $(call FLAT_RUN,$$1,$$2,$(FLAT_BUILD)); then result=PASS; else result=FAIL; status=1; fi; \
-	    grep -E '(PASS|FAIL)$$' $(FLAT_BUILD)/$$1_$$2.log; \
-	    echo "flat timing $$1 $$2: $$result"; \
-	done; \
+	$(foreach run,$(FLAT_RUNS), \
+	    if $(call FLAT_RUN,$(call flat_part,$(run),1),$(call flat_part,$(run),2),$(FLAT_BUILD)); \
+	    then result=PASS; else result=FAIL; status=1; fi; \
+	    grep -E '(PASS|FAIL)$$' $(FLAT_BUILD)/$(run).log; \
+	    echo "flat timing $(run): $$result";) \
 	exit $$status
 
 # A clock of 500 ps in a copy of the functional constraints must fail setup,
