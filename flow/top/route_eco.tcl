@@ -19,6 +19,56 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin 5 -verbose
+
+# SLEW LIMITS
+# Repair on global routes leaves a few long nets over the 320 ps slew limit,
+# and repair_design on the routed top would add about 10,000 buffers for
+# its own margins. The driver of each such net gets the strongest cell of
+# its family instead.
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+    }
+    lsort -unique $pins
+}
+
+proc strongest_cell {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family size suffix flavor]} { return "" }
+    set best ""
+    set best_size $size
+    foreach cell [get_lib_cells -quiet */${family}x*_$flavor] {
+        set name [get_name $cell]
+        if {[get_property $cell dont_use]} continue
+        if {[regexp "^${family}x(\\d+)f?_$flavor\$" $name -> candidate] && $candidate > $best_size} {
+            set best $name
+            set best_size $candidate
+        }
+    }
+    return $best
+}
+
+set resized 0
+foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "route_eco.tcl: slew report names $name, which is not a pin" }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        set stronger [strongest_cell $master]
+        if {$stronger eq ""} {
+            puts "slew: no stronger cell for [get_full_name $inst] ($master), driving [get_full_name $net]"
+            continue
+        }
+        replace_cell $inst $stronger
+        puts "slew: [get_full_name $inst] $master -> $stronger, driving [get_full_name $net]"
+        incr resized
+    }
+}
+puts "drivers resized for slew: $resized"
+
 detailed_placement
 global_route -end_incremental
 puts "cells added on the routed top: [expr {[llength [$block getInsts]] - $cells_before}]"
@@ -28,6 +78,7 @@ read_extracted 5_2_route_eco
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
 # M7 BLOCKAGES
 # The blockages over the tiles only steer routing, and they overlap the
