@@ -46,6 +46,7 @@ lib = { slow = "build/macro-views/fakeram7_128x64.lib", typical = "build/macro-v
 # corner.
 [[macro]]
 name = "wfsa_tile"
+report = "build/flow-tile/signoff/report.json"
 lef = "$tile_views/wfsa_tile.lef"
 gds = "build/flow-tile/orfs/results/asap7/wfsa_tile/base/6_final.gds"
 lib = { slow = "$tile_views/wfsa_tile_slow.lib", typical = "$tile_views/wfsa_tile_typical.lib", fast = "$tile_views/wfsa_tile_fast.lib" }
