@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci-tile
 .DELETE_ON_ERROR:
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # TILE
 TILE_CONFIG := $(CURDIR)/flow/tile/config.mk
