@@ -9,3 +9,7 @@ top-first-pass,2026-12-25,wfsa_top,GDS and whole sign-off,0.024,0.000,-0.001,"1,
 top-first-pass-try2,2026-12-25,wfsa_top,"GDS and sign-off of slack, clocks and electrical",0.023,0.000,-0.017,"2,012 tracks over the derated capacity on 1,366 gcell edges, all with free tracks",7465 by the router,,,"not kept: leaves of 12 sinks, hold margin 15 ps, slew repair of scan_en after the tree; 18,719 hold buffers; hold FF missed at 133 endpoints, SE slew 0.425 ns"
 top-first-pass-rerun,2026-12-25,wfsa_top,whole sign-off of the same layout,0.024,0.000,-0.001,as top-first-pass,6866,9486.4,67930,"SIGNOFF FAIL only on the stale pending rows of gatesim and levels, which now pass; unread span_data bits listed; all other failures open in signoff/pending"
 top-macro-power,2026-12-25,wfsa_top,"sign-off of power and ir, same layout",,,,,,,,"macro views without power data: power 402.0 to 220.1 mW, IR 1.991% to 1.625% (limit 1.8%)"
+top-route-lef-trial,2026-12-25,wfsa_top,detailed routing of the first pass's global routes without timing,,,,as top-first-pass,0 (6921 with the kit's LEF),,,"tile buffer LEF with M4 obstructed to its pin edge; see top-second-pass.rst"
+top-second-pass-regions-kept,2026-12-25,wfsa_top,global routing and detailed routing,-0.321 (global routes),,-0.072 (global routes),"tightest area 132 to 405 %",,,,"not kept: placement regions kept every later buffer out of the east block; pix_data[219] setup -398 ps in the final report"
+top-second-pass,2026-12-25,wfsa_top,GDS and whole sign-off,0.088,0.000,0.009,"tightest area 117 %",0,9477.0,65902,"SIGNOFF PASS; regions released after global placement, tile buffer LEF copy, routed ECO on extracted wires; flat timing setup +0.040 hold +0.009 skew 82.0 ps; IR 1.640%"
+tile-second-pass-rerun,2026-12-25,wfsa_tile,whole sign-off of the same layout on the frozen RTL,0.041,0.000,0.014,as tile-second-pass,0,3444.2,21462,"SIGNOFF PASS after the RTL change of the top's reset synchronizer"
