@@ -201,7 +201,8 @@ Register skew across tiles and top is 82.0 ps at SS and 53.1 ps at FF
 The flat setup slack is 47 ps below sign-off's, which times the tiles by
 their views.
 ``make check-targets`` reads the flow's own extraction and gives 73.7 ps
-and 53.5 ps for the same skew; its other lines are in the README.
+and 53.5 ps for the same skew; all eleven of its lines pass, and they are
+in the README.
 Both checks were seen to fail on bad inputs (``flat-timing-bad``,
 ``check-targets-bad``).
 
