@@ -105,6 +105,11 @@ Own checks
   reset and on a tile netlist whose credit flop feeds itself.
 * Target checks (``make check-targets``) and the virus-to-workload power
   ratio (``make power-ratio``), each seen to fail on a doctored input.
+* Flat timing of the routed top with the tile's netlist and parasitics in
+  every instance (``make flat-timing``): setup at SS and hold at FF in both
+  modes, paths between tile registers and the memories, paths across tile
+  edges, and register skew. ``make flat-timing-bad`` sees it fail on a
+  500 ps clock and a 1 ps skew limit.
 
 Gate-level runs
 ---------------
@@ -115,9 +120,10 @@ and passes at both levels.
 That includes ``test=bist`` and ``test=bist_stuck``, so BIST is simulated on
 the final netlists, with a stuck bit in one buffer model that BIST reports.
 
-Not run yet
------------
+Not run
+-------
 
-* Flat timing across tiles and top has been run only for register skew
-  (106.7 ps at SS and 67.0 ps at FF over 45,265 registers, against
-  100 ps), not for setup and hold through the tiles.
+* A gate-level Verilator harness written for the power script failed the
+  bench on the placed top; it was not investigated, and the power ratio's
+  activity comes from Poppy instead. Sign-off's own gate-level check
+  passes.
