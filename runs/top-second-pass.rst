@@ -206,11 +206,20 @@ in the README.
 Both checks were seen to fail on bad inputs (``flat-timing-bad``,
 ``check-targets-bad``).
 
+The virus-to-workload cell power ratio on the final netlists of both
+levels with their extracted parasitics (``make power-ratio`` with the final
+layouts, activity from Poppy) is 1.905, 199.1 mW against 104.5 mW at FF
+(first pass, placed netlists: 2.005).
+In this run 109 of the top's 10,434 registers and about 1,200 (virus) to
+1,460 (workload) of each tile's 4,372 stay unknown for the whole window,
+and the ratio counts them as still; the first pass's run had 109 of the
+top's too.
+
 Not checked
 -----------
 
 * DRC on the 921 windows that sign-off did not draw.
-* The virus-to-workload power ratio was not measured again on this
-  layout; its figure (2.005) is from the placed netlists of the first pass.
+* DRC beyond the kit's deck as sign-off runs it, and antenna rules, which
+  the kit does not have.
 * Equivalence of the routed netlist beyond sign-off's own checks. The scan
   shift simulation passed on every chain of run 9's netlist.
