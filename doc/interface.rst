@@ -53,19 +53,19 @@ stream on ``core_clk``.
 A span is accepted at a rising edge where both ``span_valid`` and
 ``span_ready`` are high.
 
-=============  ===========  =================================================
-Bits           Field        Meaning
-=============  ===========  =================================================
-``[11:0]``     ``y``        output row
-``[23:12]``    ``x0``       first column, bits ``[14:12]`` are ignored (a
-                            multiple of 8)
-``[31:24]``    ``beats_m1`` number of beats minus one (1 to 256 beats)
-``[34:32]``    ``grow0``    region-grid row of eye 0
-``[35]``       ``blank0``   eye 0 is blank in this span
-``[38:36]``    ``grow1``    region-grid row of eye 1
-``[39]``       ``blank1``   eye 1 is blank in this span
-``[127:40]``   reserved     not read, kept for later formats
-=============  ===========  =================================================
+=============  ============  =================================================
+Bits           Field         Meaning
+=============  ============  =================================================
+``[11:0]``     ``y``         output row
+``[23:12]``    ``x0``        first column, bits ``[14:12]`` are ignored (a
+                             multiple of 8)
+``[31:24]``    ``beats_m1``  number of beats minus one (1 to 256 beats)
+``[34:32]``    ``grow0``     region-grid row of eye 0
+``[35]``       ``blank0``    eye 0 is blank in this span
+``[38:36]``    ``grow1``     region-grid row of eye 1
+``[39]``       ``blank1``    eye 1 is blank in this span
+``[127:40]``   reserved      not read, kept for later formats
+=============  ============  =================================================
 
 Beat ``m`` of a span covers columns ``x0 + 8m`` to ``x0 + 8m + 7`` of row
 ``y`` in both eyes.
@@ -254,16 +254,16 @@ Register port
 
 The register port runs on ``reg_clk`` with a four-phase handshake.
 
-==================  =========  ==============================================
-Signal              Direction  Description
-==================  =========  ==============================================
-``reg_req``         in         request, held until ``reg_ack`` rises
-``reg_write``       in         1 for a write, held with ``reg_req``
-``reg_addr[8:0]``   in         64-bit word address, held with ``reg_req``
-``reg_wdata[63:0]`` in         write data, held with ``reg_req``
-``reg_ack``         out        access done, held until ``reg_req`` falls
-``reg_rdata[63:0]`` out        read data, valid while ``reg_ack`` is high
-==================  =========  ==============================================
+===================  =========  ==============================================
+Signal               Direction  Description
+===================  =========  ==============================================
+``reg_req``          in         request, held until ``reg_ack`` rises
+``reg_write``        in         1 for a write, held with ``reg_req``
+``reg_addr[8:0]``    in         64-bit word address, held with ``reg_req``
+``reg_wdata[63:0]``  in         write data, held with ``reg_req``
+``reg_ack``          out        access done, held until ``reg_req`` falls
+``reg_rdata[63:0]``  out        read data, valid while ``reg_ack`` is high
+===================  =========  ==============================================
 
 The host raises ``reg_req`` with the other inputs, waits for ``reg_ack``,
 lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
@@ -272,20 +272,20 @@ lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
 Register map
 ~~~~~~~~~~~~
 
-=================  ==============  ===  ==========================================
-Address            Name            Acc  Contents
-=================  ==============  ===  ==========================================
-``0x000``-``0x07F``  ``DESC0``     RW   eye 0 descriptor words
-``0x080``-``0x0FF``  ``DESC1``     RW   eye 1 descriptor words
-``0x100``          ``BIST_CTRL``   W    bit 0: 1 starts memory BIST; reads 0
-``0x101``          ``BIST_STAT``   R    bit 0 busy, bit 1 done,
-                                        bits ``[33:2]`` tile buffer fails
-                                        (tile ``t`` bank ``b`` at bit
-                                        ``2 + 4t + b``), bit 34 eye 0
-                                        descriptor SRAM fail, bit 35 eye 1
-                                        descriptor SRAM fail
-other              none            -    reads 0, writes have no effect
-=================  ==============  ===  ==========================================
+===================  ===============  ===  ==========================================
+Address              Name             Acc  Contents
+===================  ===============  ===  ==========================================
+``0x000``-``0x07F``  ``DESC0``        RW   eye 0 descriptor words
+``0x080``-``0x0FF``  ``DESC1``        RW   eye 1 descriptor words
+``0x100``            ``BIST_CTRL``    W    bit 0: 1 starts memory BIST; reads 0
+``0x101``            ``BIST_STAT``    R    bit 0 busy, bit 1 done,
+                                           bits ``[33:2]`` tile buffer fails
+                                           (tile ``t`` bank ``b`` at bit
+                                           ``2 + 4t + b``), bit 34 eye 0
+                                           descriptor SRAM fail, bit 35 eye 1
+                                           descriptor SRAM fail
+other                none             -    reads 0, writes have no effect
+===================  ===============  ===  ==========================================
 
 Descriptor writes are committed as pairs:
 

@@ -55,24 +55,24 @@ Tile pipeline
 Nothing stalls after a job leaves the tile input queue, so every pipeline
 register needs only a valid-based clock gate.
 
-=======  ======================================================================
-Cycle    Stage
-=======  ======================================================================
-0        tile input register
-1        region select: bounds compares, primary and neighbour region, band
-         limits, blend weights
-2 to 3   transform of ``u`` and ``v`` for the primary and the neighbour region
-         of both lanes
-4        issue: edge test, one or two fetches
-5        texel address, bank word addresses and read enables (tile output
-         registers)
-6        buffer read at the top
-7        read-data capture at the tile input
-8        texel select for each lane
-9 to 11  bilinear filter
-12 to 13 edge blend, passed through when not blending
-14       pixel pair into the output queue
-=======  ======================================================================
+========  ======================================================================
+Cycle     Stage
+========  ======================================================================
+0         tile input register
+1         region select: bounds compares, primary and neighbour region, band
+          limits, blend weights
+2 to 3    transform of ``u`` and ``v`` for the primary and the neighbour region
+          of both lanes
+4         issue: edge test, one or two fetches
+5         texel address, bank word addresses and read enables (tile output
+          registers)
+6         buffer read at the top
+7         read-data capture at the tile input
+8         texel select for each lane
+9 to 11   bilinear filter
+12 to 13  edge blend, passed through when not blending
+14        pixel pair into the output queue
+========  ======================================================================
 
 A pair resolves 14 cycles after its input register, or 15 with a second
 fetch, within the limits of 16 and 19 cycles.

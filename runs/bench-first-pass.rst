@@ -24,12 +24,12 @@ random start, both on the tile.
   failed the same bound assertions.
   They now skip unknown words.
 
-==========================  ============  ==============  ============
+==========================  ============  ===============  ============
 Simulator                   First pass    After the fixes  Runs
-==========================  ============  ==============  ============
+==========================  ============  ===============  ============
 Verilator                   12 pass       12 pass          12
 Four-state                  11 pass       12 pass, exit 0  12
-==========================  ============  ==============  ============
+==========================  ============  ===============  ============
 
 Sign-off's bench check passes with ``bench_pixels_per_cycle`` 16, and its
 coverage and mutant checks pass at both levels.
