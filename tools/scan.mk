@@ -8,9 +8,12 @@ SCAN_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 SCAN_BUILD := build/scan
 SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --simulator '$(SCAN_SIMULATOR)'
 
-SCAN_TILE_NETLIST ?= $(TILE_PLACED_NETLIST)
+# The routed netlist of each level where there is one, else the placed one.
+# The choice is made when the step runs, after the flows of make signoff.
+SCAN_NETLIST = $$(if [ -s $(1) ]; then echo $(1); else echo $(2); fi)
+SCAN_TILE_NETLIST ?= $(call SCAN_NETLIST,$(TILE_RESULTS)/6_final.v,$(TILE_PLACED_NETLIST))
 SCAN_TILE_CHAINS ?= $(TILE_WORK)/reports/asap7/wfsa_tile/base/3_scan_chains.rpt
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/3_9_placed.v
+SCAN_TOP_NETLIST ?= $(call SCAN_NETLIST,$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/3_9_placed.v)
 SCAN_TOP_CHAINS ?= $(TOP_REPORTS)/3_scan_chains.rpt
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-broken
