@@ -2,10 +2,13 @@
 POWER_BUILD ?= build/power
 POWER_RUNS ?= workload virus
 POWER_WINDOW_OPTIONS ?=
-POWER_TILE_PLACED ?= $(TILE_RESULTS)/3_place_gp
-POWER_TOP_PLACED ?= $(TOP_RESULTS)/3_9_placed
-POWER_TILE_SPEF ?=
-POWER_TOP_SPEF ?=
+# The final layouts with their extracted parasitics, as make signoff leaves
+# them. The first pass measured the placed netlists (3_place_gp and
+# 3_9_placed, without SPEF files).
+POWER_TILE_PLACED ?= $(TILE_RESULTS)/6_final
+POWER_TOP_PLACED ?= $(TOP_RESULTS)/6_final
+POWER_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+POWER_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 
 # By default Poppy simulates the placed netlists, so every net has its own
 # activity. With rtl only the registers take the RTL activity and the logic
