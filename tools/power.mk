@@ -22,8 +22,9 @@ POWER_SIMULATOR = poppy sim -f {files} --top {top} --seed 1 --threads $(THREADS)
 POWER_RECORDING = +vcd_arrays --activity {saif} --activity-scope {scope} --activity-from {from_ps}
 
 # LAYOUT COPIES
-# Each variant measures its own copy of the layouts, taken again only when a
-# flow has written a newer one. The flows' rules are not asked, since they
+# Each variant measures its own copy of the layouts, taken again whenever
+# the flow's file differs. A copy kept by date once paired the placed tile
+# netlist with the final tile's parasitics. The flows' rules are not asked, since they
 # would rebuild the layouts. Without a SPEF file the wires are estimated from
 # the placement.
 POWER_LAYOUT = $(POWER_BUILD)/layout
@@ -33,14 +34,16 @@ POWER_NETLIST_OPTIONS = $(if $(filter netlists,$(POWER_ACTIVITY_FROM)),\
                         --netlist $(POWER_LAYOUT)/tile.v $(POWER_LAYOUT)/top.v --cells $(POWER_CELLS))
 
 .PHONY: power-layout power-activity power-levels power-ratio power-ratio-rtl power-ratio-swapped
+POWER_COPY = cmp -s $(1) $(2) || cp $(1) $(2)
+
 power-layout:
 	mkdir -p $(POWER_LAYOUT)
-	cp --update $(POWER_TILE_PLACED).def $(POWER_LAYOUT)/tile.def
-	cp --update $(POWER_TILE_PLACED).v $(POWER_LAYOUT)/tile.v
-	cp --update $(POWER_TOP_PLACED).def $(POWER_LAYOUT)/top.def
-	cp --update $(POWER_TOP_PLACED).v $(POWER_LAYOUT)/top.v
-	$(if $(POWER_TILE_SPEF),cp --update $(POWER_TILE_SPEF) $(POWER_LAYOUT)/tile.spef)
-	$(if $(POWER_TOP_SPEF),cp --update $(POWER_TOP_SPEF) $(POWER_LAYOUT)/top.spef)
+	$(call POWER_COPY,$(POWER_TILE_PLACED).def,$(POWER_LAYOUT)/tile.def)
+	$(call POWER_COPY,$(POWER_TILE_PLACED).v,$(POWER_LAYOUT)/tile.v)
+	$(call POWER_COPY,$(POWER_TOP_PLACED).def,$(POWER_LAYOUT)/top.def)
+	$(call POWER_COPY,$(POWER_TOP_PLACED).v,$(POWER_LAYOUT)/top.v)
+	$(if $(POWER_TILE_SPEF),$(call POWER_COPY,$(POWER_TILE_SPEF),$(POWER_LAYOUT)/tile.spef))
+	$(if $(POWER_TOP_SPEF),$(call POWER_COPY,$(POWER_TOP_SPEF),$(POWER_LAYOUT)/top.spef))
 
 # ACTIVITY
 power-activity: power-layout
