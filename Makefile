@@ -133,7 +133,7 @@ macro-views:
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. It runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio check-targets flat-timing
+signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio check-floorplan bench-top check-targets flat-timing
 
 signoff-tile: tile-views tile-sources
 	signoff run signoff/wfsa_tile.toml -j 8 --out $(TILE_BUILD)/signoff
