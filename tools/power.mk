@@ -24,9 +24,9 @@ POWER_RECORDING = +vcd_arrays --activity {saif} --activity-scope {scope} --activ
 # LAYOUT COPIES
 # Each variant measures its own copy of the layouts, taken again whenever
 # the flow's file differs. A copy kept by date once paired the placed tile
-# netlist with the final tile's parasitics. The flows' rules are not asked, since they
-# would rebuild the layouts. Without a SPEF file the wires are estimated from
-# the placement.
+# netlist with the final tile's parasitics. The flows' rules are not asked,
+# since they would rebuild the layouts. Without a SPEF file the wires are
+# estimated from the placement.
 POWER_LAYOUT = $(POWER_BUILD)/layout
 POWER_LAYOUT_FILES = $(addprefix $(POWER_LAYOUT)/,tile.def tile.v top.def top.v \
                      $(if $(POWER_TILE_SPEF),tile.spef) $(if $(POWER_TOP_SPEF),top.spef))
