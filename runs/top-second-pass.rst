@@ -215,6 +215,24 @@ In this run 109 of the top's 10,434 registers and about 1,200 (virus) to
 and the ratio counts them as still; the first pass's run had 109 of the
 top's too.
 
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` in a clean checkout of commit 48c8e2d, with an
+emptied environment, rebuilt the tile and the top to final netlists
+identical to those of this record, and gave ``SIGNOFF PASS wfsa_tile`` (27
+passed) and ``SIGNOFF PASS wfsa_top`` (30 passed, its figures within the
+recorded ones) in about 50 minutes.
+It then stopped at the top's scan shift, which read the placed top netlist
+that only ``make top-place`` writes.
+The scan shift now reads each level's routed netlist where there is one,
+the power ratio the final layouts with their SPEF files, and its layout
+copies are taken by content: a copy kept by date had paired the placed
+tile netlist with the final parasitics (2.060).
+The remaining steps then passed in that checkout: scan shift on 4 and 17
+chains, reset check, power ratio 1.905, floorplan check, bench, all eleven
+target checks and flat timing in all four runs.
+
 Not checked
 -----------
 
