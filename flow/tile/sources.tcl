@@ -1,10 +1,14 @@
 # Writes the points where sign-off feeds the tile's supply: the crossings of
 # its M6 straps with the top's M7 straps, which run upright at the pitch of
-# the top's core grid with VDD and VSS alternating. The tile may sit anywhere
-# on that pitch, so the crossings are taken with the first VDD strap at the
-# tile's west edge.
-set strap_pitch 10.8                  ;# um, one rail's M7 pitch at the top
-set rail_offset {VDD 0.272 VSS 5.672} ;# um, centre of each rail's first strap
+# the top's core grid with VDD and VSS alternating. The core grid's pitch
+# does not divide the tile pitch, so the routed top crosses its eight tiles
+# at four offsets (first VDD and VSS strap from the tile's west edge:
+# 3.916 and 9.316 um in tiles 0 and 4, 7.156 and 1.756 in tiles 1 and 5,
+# 10.396 and 4.996 in tiles 2 and 6, 2.836 and 8.236 in tiles 3 and 7).
+# Each rail is fed at the offset where the tile's own drop on that rail is
+# highest: VDD as in tiles 2 and 6, VSS as in tiles 0 and 4.
+set strap_pitch 10.8                   ;# um, one rail's M7 pitch at the top
+set rail_offset {VDD 10.396 VSS 9.316} ;# um, centre of each rail's first strap
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

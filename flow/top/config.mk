@@ -71,9 +71,10 @@ export SETUP_SLACK_MARGIN = 10
 # ROUTING
 # The tiles leave only M7 free above them. It is kept for the composition
 # bus and the supply straps by a blockage over each tile outside the bus.
+# The bank bands' row ends get their M5 straps in the same hook.
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_CLK_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tile_blockage.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
@@ -107,5 +108,6 @@ $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_1_floorplan.odb: $(TO
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan/stitch.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_4_place_resized.odb: $(TOP_FLOW_DIR)/scan_ports.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.odb: $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.odb: $(TOP_FLOW_DIR)/pre_global_route.tcl $(TOP_FLOW_DIR)/pdn_rows.tcl \
+    $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW_DIR)/hold_trim.tcl

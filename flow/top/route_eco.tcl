@@ -24,6 +24,7 @@ unset_dont_use [get_lib_cells */SDFH*]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
 repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # SLEW LIMITS
@@ -81,6 +82,46 @@ puts "cells added on the routed top: [expr {[llength [$block getInsts]] - $cells
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 read_extracted 5_2_route_eco
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# HOLD PADDING ON THE LEAST SETUP SLACK
+# Hold buffers go in on global routes with a 10 ps margin and some padding
+# for coupling. Routed and extracted, many input-port paths (span, fill and
+# composition bus) keep 20 to 35 ps of hold at FF beyond need, while their
+# setup slack at SS is the top's least, and each hold buffer costs about 2.4
+# times its FF delay at SS. Each endpoint under 110 ps of setup gives up the
+# hold buffers on its setup path that every endpoint they reach can spare
+# while keeping 10 ps of hold (flow/top/hold_trim.tcl); the joined nets are
+# routed again, and the layout is extracted once more.
+source [file join [file dirname [info script]] hold_trim.tcl]
+global_route -start_incremental
+set trimmed [hold_trim_candidates 110 10]
+set removed [lmap action $trimmed { lassign $action kind name; expr {$kind eq "remove" ? $name : [continue]} }]
+puts "hold buffers taken out for setup: [llength $removed], made smaller: [expr {[llength $trimmed] - [llength $removed]}]"
+set touched {}
+foreach action $trimmed {
+    set name [lindex $action 1]
+    foreach pin_name {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $name/$pin_name]]] }
+}
+foreach action $trimmed {
+    lassign $action kind name cell
+    if {$kind eq "swap"} { replace_cell [get_cells $name] $cell }
+}
+if {[llength $removed]} { remove_buffers {*}$removed }
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+# Cells on the paths still under 100 ps of setup are sized up, without
+# buffers, which would need hold again.
+repair_timing -setup -setup_margin 100 -sequence size -verbose
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_trim_drc.rpt -verbose 1
+read_extracted 5_2_route_trim
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
