@@ -260,6 +260,28 @@ ir-maps-bad:
 	    test $$? -eq 1
 	grep -E '^ir maps: FAIL: .*VDD\.voltage\.csv: missing' $(IR_MAPS_BUILD)/bad/missing.txt
 
+# IR HOT SPOTS
+# Drop at the hot spots of the release 1.0 maps, in that run (IR_SPOTS_BEFORE)
+# and in this build's sign-off. A missing run or voltage file, or a line
+# that cannot be read, fails.
+IR_SPOTS_TABLE := runs/ir-hotspots-release-1.0.tsv
+IR_SPOTS_BEFORE ?=
+.PHONY: ir-spots ir-spots-bad
+ir-spots:
+	mkdir -p $(IR_MAPS_BUILD)
+	python3 scripts/ir_spots.py $(IR_SPOTS_TABLE) $(IR_SPOTS_BEFORE) $(IR_TOP_SIGNOFF) > $(IR_MAPS_BUILD)/spots.tsv; \
+	    status=$$?; cat $(IR_MAPS_BUILD)/spots.tsv; exit $$status
+
+ir-spots-bad:
+	rm -rf $(IR_MAPS_BUILD)/spots-bad
+	mkdir -p $(IR_MAPS_BUILD)/spots-bad/ir
+	cp $(IR_TOP_SIGNOFF)/ir/VDD.log $(IR_TOP_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS_BUILD)/spots-bad/ir/
+	head -n 1000 $(IR_TOP_SIGNOFF)/ir/VDD.voltage.csv | sed '$$s/,[^,]*$$/,/' > $(IR_MAPS_BUILD)/spots-bad/ir/VDD.voltage.csv
+	python3 scripts/ir_spots.py $(IR_SPOTS_TABLE) $(IR_MAPS_BUILD)/spots-bad > $(IR_MAPS_BUILD)/spots-bad/cut.txt; test $$? -eq 1
+	grep -E '^ir spots: FAIL: .*VDD\.voltage\.csv:1000: unparsable line' $(IR_MAPS_BUILD)/spots-bad/cut.txt
+	python3 scripts/ir_spots.py $(IR_SPOTS_TABLE) $(IR_MAPS_BUILD)/spots-bad/none > $(IR_MAPS_BUILD)/spots-bad/missing.txt; test $$? -eq 1
+	grep -E '^ir spots: FAIL: .*VDD\.log: missing' $(IR_MAPS_BUILD)/spots-bad/missing.txt
+
 # TOP
 # The top's synthesis comes from its own make include.
 TOP_SYNTH_NETLIST ?= $(TOP_SYNTH)/wfsa_top.v
