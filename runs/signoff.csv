@@ -17,17 +17,17 @@ wfsa_tile,wire_length_um,92513.9
 wfsa_top,bench_pixels_per_cycle,16
 wfsa_top,bench_virus_from_ns,1398.5
 wfsa_top,bench_virus_to_ns,3211.5
-wfsa_top,cell_area_um2,9517.66
+wfsa_top,cell_area_um2,9528.09
 wfsa_top,core_area_um2,110355
 wfsa_top,die_area_um2,111883
 wfsa_top,die_aspect,2
 wfsa_top,excepted_endpoints,776
 wfsa_top,exceptions,20
-wfsa_top,hold_slack_ns,0.008686
+wfsa_top,hold_slack_ns,0.00853
 wfsa_top,max_delays_ns,17
 wfsa_top,period_ns,1
-wfsa_top,power_mw,282.662
-wfsa_top,setup_slack_ns,0.087781
+wfsa_top,power_mw,282.901
+wfsa_top,setup_slack_ns,0.09265
 wfsa_top,synth_cells,21563
 wfsa_top,timed_endpoints,55238
-wfsa_top,wire_length_um,1.31797e+06
+wfsa_top,wire_length_um,1.31857e+06
