@@ -12,10 +12,12 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
-``release-1.0`` is the release run of ``make signoff`` with its whole
-sign-off of both levels (run record Release 1.0), and ``handoff-views`` is
-the first check of the timing views, on the layout before it, whose clock
-trees are the same.
+``release-1.1`` is the release run of ``make signoff`` with its whole
+sign-off of both levels (run record Release 1.1). ``release-1.0`` is the
+release before it (run record Release 1.0), whose placement, pins, scan
+chains and clock trees are the same, and ``handoff-views`` is the first
+check of the timing views, on the layout before that, whose clock trees
+are the same too.
 Power and drop are taken over the steady part of the virus traffic.
 
 Hand-off views
@@ -133,6 +135,11 @@ The floorplan step writes them to ``signoff/wfsa_top.sources.toml``, and
 sign-off judges the drop from there, so the bumps, the package and the
 chip's own grid above M9 are not in the figures below.
 
+Inside each tile the drop is judged by the tile's own sign-off, fed where
+the top's M7 straps cross its M6 straps: they cross the eight tiles at four
+offsets, and each rail is fed at the offset with the highest drop (VDD as
+in tiles 2 and 6, VSS as in tiles 0 and 4).
+
 The specification limits static drop at FF to 3% at 1.25 times the virus
 power for the block as a whole.
 Drop is linear in current, so that is 2.4% at virus power, shared as 0.6%
@@ -149,31 +156,31 @@ and IR).
      - Left at 1.25 x virus power
    * - top
      - 1.8%
-     - 1.692% (13.0 mV, VSS)
-     - 0.135%
+     - 1.181% (9.09 mV, VDD)
+     - 0.774%
    * - tile
      - 0.6%
-     - 0.178% (1.37 mV, VDD)
-     - 0.528%
+     - 0.175% (1.35 mV, VSS)
+     - 0.531%
    * - block, top and tile
      - 2.4% (3% at 1.25 x)
-     - 1.870%
-     - 0.662%
+     - 1.356%
+     - 1.305%
 
 ====================================  ======================  =====================
 Power at FF                           Block                   Memories and tiles
 ====================================  ======================  =====================
-virus (bench ``test=virus``)          282.7 mW                180.5 mW
+virus (bench ``test=virus``)          282.9 mW                180.4 mW
 workload (bench ``test=workload``)    about 187 mW            about 145 mW
 ====================================  ======================  =====================
 
 The virus row is sign-off's power over the steady window (run
-``release-1.0``): the top's own cells 102.2 mW, each tile 12.15 mW, the
+``release-1.1``): the top's own cells 102.5 mW, each tile 12.15 mW, the
 memories 82 mW at the specification's estimates and 1.2 mW on their
 outputs.
 Sign-off measures no workload power. The workload row adds the power
-ratio's cell power over its window (41.1 mW at the top, 63.5 mW in the
-tiles, run ``release-1.0``) to the same 82 mW of memories.
+ratio's cell power over its window (41.2 mW at the top, 63.5 mW in the
+tiles, run ``release-1.1``) to the same 82 mW of memories.
 
 Clocks
 ------
@@ -201,8 +208,8 @@ and 100.8 to 118.4 ps at FF behind its clock pin (its views at a 40 ps
 slew).
 The memories' clock pins hang on the register tree ahead of the register
 leaves on purpose (implementation plan, section Clock tree).
-Register skew across tiles and top is 82.0 ps at SS and 53.1 ps at FF
-(run ``release-1.0``, flat timing), against a limit of 100 ps.
+Register skew across tiles and top is 82.5 ps at SS and 54.2 ps at FF
+(run ``release-1.1``, flat timing), against a limit of 100 ps.
 
 Resets
 ------
@@ -403,17 +410,18 @@ Known limits
      - Run
    * - Timing views against the routed top with sign-off's parasitics
      - within 5.0 ps on 142 sampled arcs at SS and at FF
-     - ``release-1.0``
+     - ``release-1.1``
    * - Hold slack at FF
-     - +9 ps at the top, +8.5 ps flat
-     - ``release-1.0``
+     - +8.5 ps at the top and flat
+     - ``release-1.1``
    * - Register skew across tiles and top
-     - 82.0 ps at SS, limit 100 ps
-     - ``release-1.0``
+     - 82.5 ps at SS, limit 100 ps
+     - ``release-1.1``
    * - Static IR drop at the top
-     - 1.692% against 1.8%, at hot spots in the bank bands' row gaps that
-       are not cleared
-     - ``release-1.0``
+     - 1.181% against 1.8%, at repeater clusters along the south die
+       edge, 35 to 45 um from a feed point; the bank band hot spots of
+       release 1.0 are cleared
+     - ``release-1.1``
    * - Memory timing
      - typical views only, 10% derate at every corner
      - -
@@ -422,7 +430,7 @@ Known limits
      - -
    * - DRC
      - 231 of 1,152 windows drawn, no marker
-     - ``release-1.0``
+     - ``release-1.1``
    * - The tile's views against its sign-off parasitics
      - not compared
      - -

@@ -286,7 +286,14 @@ straps with via arrays.
 Bank and logic bands carry continuous M8 straps of both rails, about 12 um
 each, tied to every M9 strap above, and M5 straps tie onto each buffer's M4
 rails.
+The core grid's M5 straps stand 5.4 um apart a rail, so a 6 to 9 um row
+between the tile buffers of a bank band may meet a strap of its rail near
+one end only; each such row end gets an M5 strap of its own, put in just
+before global routing so that placement and the clock tree do not move.
 The tile's grid is M1 and M2 rails with M5 and M6 straps.
+The top's M7 straps cross the eight tiles at four offsets, since their
+pitch does not divide the tile pitch; the tile's own IR check feeds each
+rail at the offset that gives it the highest drop.
 
 Static IR must stay within 3% at 1.25 times the virus power at FF.
 Drop is linear in current, so that is 2.4% at the virus power, shared as

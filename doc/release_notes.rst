@@ -1,6 +1,46 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 clears the static IR hot spots of release 1.0 and is otherwise
+the same block: same RTL (frozen at commit 46309fe), same tile layout, and
+the same top placement, pins, scan chains and clock trees.
+Its design, flow and scripts are those of commit 5b26df6, on which one call
+of ``make signoff`` rebuilt and signed off both levels (run record
+Release 1.1), and ``signoff run --release`` passed both levels with the
+figures of commit 5a88a62.
+
+Changes:
+
+* 96 M5 straps at the row ends of the bank bands, put in before global
+  routing; the top's worst static drop falls from 1.692% to 1.181%
+  (limit 1.8%), and the combined drop at 1.25 times virus power from
+  2.34% to 1.70% (limit 3%).
+* The tile's IR check is fed at the real crossings of the top's M7 straps
+  (tile drop 0.175%, limit 0.6%).
+* The routed ECO of the top takes out hold buffers that its least setup
+  slack does not need (10 in this layout).
+
+=====================================  ================  ==================
+Figure                                 ``wfsa_tile``     ``wfsa_top``
+=====================================  ================  ==================
+Sign-off                               SIGNOFF PASS      SIGNOFF PASS
+Setup at SS, func                      +0.041 ns         +0.093 ns
+Hold at FF                             +0.014 ns         +0.0085 ns
+Static IR drop at virus power, FF      0.175% (0.6%)     1.181% (1.8%)
+Virus power over the steady window     12.15 mW          282.9 mW
+=====================================  ================  ==================
+
+Flat timing gives setup +40.4 ps and hold +8.5 ps, with register skew
+82.5 ps at SS; virus cell power is 1.912 times the workload's.
+Open items are those of release 1.0 below, except the two IR items, which
+are closed; the worst drop now sits at repeater clusters along the die
+edges and beside the descriptor SRAMs, which were not worked, and no second
+DRC draw was run on this layout.
+Rebuilding is as for release 1.0.
+
 Release 1.0
 -----------
 

@@ -174,7 +174,8 @@ With the memories at the specification's 82 mW, virus power over the
 window is 282.0 mW, against 221.7 mW over the whole run, and the top's
 worst static drop 1.692% (VSS, limit 1.8%) against 1.640%
 (``build/signoff-window/top2``, run record Power activity of the power
-ratio).
+ratio), both on the layout of release 1.0; release 1.1 gives 282.9 mW and
+1.181% over the window.
 Over the same window the ratio's figures agree with sign-off's to 0.2% for
 the top's cells and 0.7% for a tile when both read sign-off's extraction
 (run record Power activity of the power ratio).
@@ -232,5 +233,5 @@ The tile buffers are read and written in every cycle in both runs, since
 their enables stay high whenever the block runs; the virus differs in the
 data they carry.
 Its cell power is 1.910 times the workload's (specification: at least
-1.3).
+1.3), and 1.912 times in release 1.1.
 

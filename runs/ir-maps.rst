@@ -1,6 +1,12 @@
 IR maps and hot spots
 =====================
 
+This record describes the layout of release 1.0. Its hot spots were then
+cleared by the second round of the row-end straps (run record IR hot spots
+cleared), and ``doc/images/ir_*.png`` now show that layout; the maps of
+release 1.0 are kept in ``doc/images/release-1.0``, drawn from the release
+run itself (0.01 mV above the figures below in two places).
+
 The maps come from sign-off's ir output over the steady virus window at FF.
 For the top we used the power and IR run that counts each tile at the
 12.15 mW of the tile's own run (``build/signoff-window/top2``, 282.0 mW),
@@ -25,19 +31,19 @@ The script reads every pin of the voltage files, and fails when one is
 missing or has a line it cannot read, or when its worst drop is more than
 10% away from sign-off's.
 
-.. image:: ../doc/images/ir_top_vdd.png
+.. image:: ../doc/images/release-1.0/ir_top_vdd.png
    :width: 640
    :alt: Top VDD drop at 282.0 mW, worst 12.44 mV
 
-.. image:: ../doc/images/ir_top_vss.png
+.. image:: ../doc/images/release-1.0/ir_top_vss.png
    :width: 640
    :alt: Top VSS drop at 282.0 mW, worst 13.03 mV
 
-.. image:: ../doc/images/ir_tile_vdd.png
+.. image:: ../doc/images/release-1.0/ir_tile_vdd.png
    :width: 480
    :alt: Tile VDD drop at 12.2 mW, worst 1.37 mV
 
-.. image:: ../doc/images/ir_tile_vss.png
+.. image:: ../doc/images/release-1.0/ir_tile_vss.png
    :width: 480
    :alt: Tile VSS drop at 12.2 mW, worst 1.25 mV
 
@@ -259,6 +265,11 @@ routed copy put the VDD and VSS columns at 7.156 and 1.756 um in all eight
 tiles without
 changing the top's worst drop (table above).
 ``sources.tcl`` would then take the same offsets.
+Release 1.1 keeps the core grid's M7 over the tiles, which leaves
+placement and the clock tree as they were, and feeds each rail of the
+tile's own check at the real offset where its drop is highest instead
+(VDD as in tiles 2 and 6, VSS as in tiles 0 and 4; run record IR hot
+spots cleared).
 
 Layout trial of both cures
 --------------------------
@@ -285,10 +296,11 @@ x = 87.8 and 101.3 um, both bands), reported as "pins or wires hemmed in
 by obstructions or supply wires": the straps take the M5 access of pins
 next to the row ends.
 The trial was not signed off and is not in the layout.
-A second round would keep the straps off the tracks of those pins (or
-block the row ends to cells instead), and route again.
-The hot spots therefore stay as listed above, and the top's worst drop
-stays 1.6918% against the specification's 1.8%.
+The shorts were VDD to VSS: the straps overlapped core-grid straps of the
+other rail next to the row ends, whatever the router's message said.
+The second round, which keeps one free track to the other rail, puts the
+straps in before global routing and is in the layout of release 1.1, is
+recorded in the run record IR hot spots cleared.
 
 What was run
 ------------

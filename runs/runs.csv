@@ -19,3 +19,7 @@ top-eco-barred-cells-trial,2026-12-25,wfsa_top,routed ECO and whole sign-off (tr
 handoff-views,2026-12-25,wfsa_top,timing views against routed timing,,,,,,,,"views from the flow's extraction missed by up to 20 ps (53 ps on scan_en); written from sign-off's SPEF all 142 arcs a corner within 5.0 ps"
 release-1.0,2026-12-25,"wfsa_tile, wfsa_top",make signoff from a clean clone of f946fb6 (one call),0.088,0.000,0.009,as top-second-pass,0,9517.7,66155,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.692% over the steady virus window at 282.7 mW; power ratio 1.910; flat setup +0.040 hold +0.0085 skew 82.0 ps"
 signoff-one-call-036ff0f,2026-12-25,"wfsa_tile, wfsa_top",make signoff from a clean clone of 036ff0f (one call),0.088,0.000,0.009,as top-second-pass,0,9477.0,65902,"ran through in 55 min: SIGNOFF PASS at both levels (power over the whole run) and every own script of that commit; superseded by release-1.0"
+top-row-ends-floorplan-tracks,2026-12-25,wfsa_top,whole sign-off (trial clone),0.1087,0.000,0.0050,"7,443 tracks",0,,,"not kept: 82 row-end straps on M5 tracks and tiles' own M7 at the floorplan changed placement and the clock tree; clocks failed (port skew 54.1 ps against 50 at SS); hold trim first tried here"
+top-row-ends-pre-grt-82,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0831,0.000,0.0087,"7,108 tracks",0,,,"not kept: straps before global routing, placement and tree as release-1.0; a strap just past a row end was taken to serve the row, so IR stayed 12.3/13.0 mV"
+top-row-ends-pre-grt-96,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0927,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"kept: SIGNOFF PASS wfsa_top (30); IR 9.09 mV VDD / 7.91 mV VSS; repeated by release-1.1"
+release-1.1,2026-12-25,"wfsa_tile, wfsa_top",make signoff from a clean clone of 5b26df6 (one call),0.093,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.181% top, 0.175% tile, combined 1.695% at 1.25 x; ten release-1.0 hot spots 4.5 to 6.5 mV; power ratio 1.912; flat setup +0.040 hold +0.0085 skew 82.5 ps"
