@@ -37,8 +37,8 @@ Flat timing gives setup +40.4 ps and hold +8.5 ps, with register skew
 82.5 ps at SS; virus cell power is 1.912 times the workload's.
 Open items are those of release 1.0 below, except the two IR items, which
 are closed; the worst drop now sits at repeater clusters along the die
-edges and beside the descriptor SRAMs, which were not worked, and no second
-DRC draw was run on this layout.
+edges and beside the descriptor SRAMs, which were not worked; a second DRC
+draw (``--seed 2``) on this layout was clean too.
 Rebuilding is as for release 1.0.
 
 Release 1.0

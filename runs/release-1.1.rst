@@ -124,8 +124,10 @@ Changes against release 1.0
 Not checked or not met
 ----------------------
 
-* DRC on the top covers 231 of 1,152 windows, as sign-off draws them; no
-  second draw was run on this layout.
+* DRC on the top covers 231 of 1,152 windows, as sign-off draws them.
+  A second draw on the same build
+  (``signoff run signoff/wfsa_top.toml --only drc --seed 2``) passed with
+  no marker; the overlap of the two draws was not counted.
 * The new worst IR spots are repeater clusters in the logic bands along
   the die edges and beside the descriptor SRAMs (top VDD 9.09 mV, VSS
   7.91 mV); they were not worked.
