@@ -160,6 +160,98 @@ foreach corner {slow fast} {
               $corner [lindex $leads 0] [lindex $leads end] [lindex $leads [expr {[llength $leads] / 2}]] [llength $leads] $mean]
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds each port register's clock within 50 ps of the mean register
+# arrival, while the tree is balanced to 80 ps over all registers. Where a
+# port register sits on a late branch, the buffers on its clock path are
+# raised to the largest clock buffer, the leaf first and one level further up
+# in each later pass.
+set port_skew_aim 30.0                ;# ps from the mean at SS
+set port_skew_corner slow
+set largest_clock_buffer BUFx12f_ASAP7_75t_L
+
+proc port_registers {block} {
+    set registers [dict create]
+    set nets {}
+    foreach port [$block getBTerms] {
+        if {[regexp {^(core_clk|reg_clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$} [$port getName]]} continue
+        set net [$port getNet]
+        if {$net ne "NULL"} { lappend nets [list $net [$port getIoType] 0] }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net direction depth
+        foreach iterm [$net getITerms] {
+            set forward [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {!$forward} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            if {$depth >= 8 || ![regexp {^(BUF|INV|HB)} $master]} continue
+            foreach other [$inst getITerms] {
+                set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {$onward && [$other getNet] ne "NULL"} { lappend nets [list [$other getNet] $direction [expr {$depth + 1}]] }
+            }
+        }
+    }
+    dict keys $registers
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+set port_clock_pins {}
+set port_clock_iterms [dict create]
+foreach name [port_registers $block] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set pin [get_pins -quiet [get_full_name [get_cells -quiet [list $name]]]/CLK]
+    if {$pin eq "" || [catch {rise_arrival $pin $port_skew_corner}]} continue
+    lappend port_clock_pins $pin
+    dict set port_clock_iterms [get_full_name $pin] $iterm
+}
+puts "core_clk port registers: [llength $port_clock_pins]"
+if {[llength $port_clock_pins] < 1000} { error "post_cts.tcl: found only [llength $port_clock_pins] core_clk port registers" }
+
+for {set level 0} {$level < 3} {incr level} {
+    set mean [mean_clock_arrival core_clk $port_skew_corner]
+    set raised {}
+    set late 0
+    foreach pin $port_clock_pins {
+        if {[rise_arrival $pin $port_skew_corner] - $mean <= $port_skew_aim} continue
+        incr late
+        set inst [clock_driver [dict get $port_clock_iterms [get_full_name $pin]]]
+        for {set up 0} {$up < $level && $inst ne ""} {incr up} {
+            set input [$inst findITerm A]
+            set inst [expr {$input eq "NULL" ? "" : [clock_driver $input]}]
+        }
+        if {$inst eq "" || ![string match BUFx* [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getName] eq $largest_clock_buffer} continue
+        if {[lsearch -exact $raised [$inst getName]] < 0} { lappend raised [$inst getName] }
+    }
+    puts [format "port registers over %.0f ps late at %s: %d, clock buffers raised %d levels up: %d" \
+              $port_skew_aim $port_skew_corner $late $level [llength $raised]]
+    if {!$late} break
+    foreach name $raised { replace_cell [get_cells $name] $largest_clock_buffer }
+    estimate_parasitics -placement
+}
+
+foreach corner {slow fast} {
+    set mean [mean_clock_arrival core_clk $corner]
+    set gaps [lmap pin $port_clock_pins { expr {[rise_arrival $pin $corner] - $mean} }]
+    set gaps [lsort -real $gaps]
+    puts [format "port register clocks against the mean at %s: %.1f to %.1f ps" $corner [lindex $gaps 0] [lindex $gaps end]]
+}
+
 # SHIFT PATHS
 # The functional constraints hold scan_en low. The scan flop's SI hold check
 # has no condition, so chain hops stay timed, but scan_en's own paths do not.
