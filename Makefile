@@ -205,8 +205,8 @@ virus-activity: power-ratio
 # figure, or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top check-targets \
-         flat-timing handoff
+signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top flat-timing check-targets \
+         handoff
 
 signoff-tile: tile-views tile-sources
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
@@ -216,6 +216,18 @@ signoff-top: signoff-tile macro-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/wfsa_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
+
+# FLOORPLAN PICTURE
+# The routed top for the README: macros, cell density, clock tree and hold
+# buffers, and pins by interface, drawn from the final DEF.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+               $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(MACRO_VIEWS)/fakeregfile_128x64.lef $(TILE_VIEWS)/wfsa_tile.lef
+
+.PHONY: top-floorplan-image
+top-floorplan-image:
+	python3 scripts/floorplan_image.py --def $(TOP_FINAL_DEF) --lef $(PICTURE_LEFS) --out doc/images/wfsa_top.png \
+	    --title "WFSA_TOP, ROUTED"
+	test $$(stat -c %s doc/images/wfsa_top.png) -lt 250000
 
 # IR MAPS
 # Drop maps of both levels from sign-off's ir output, with the worst spots

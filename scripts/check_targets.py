@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import json
 import re
@@ -19,6 +20,7 @@ LIMITS = {
     "ir_pct": 3.0,
     "ir_power_scale": 1.25,
     "skew_ps": 100.0,
+    "barred_cells": 0,
 }
 
 
@@ -255,13 +257,44 @@ def register_skew(args, limits):
     skews = {}
     for path in args.skew_figures:
         figures = read_figures(path, "flat timing figures")
-        if int(number(figures, "tiles", "flat timing figures")) != 8:
-            raise Unmeasured(f"{short(path)} times {figure(figures, 'tiles', 'flat timing figures')} tiles, not 8")
+        if figure(figures, "mode", "flat timing figures") != "func":
+            raise Unmeasured(f"{short(path)} is not a functional-mode run")
         skews[figure(figures, "corner", "flat timing figures")] = number(figures, "skew_ps", "flat timing figures")
         registers = int(number(figures, "registers", "flat timing figures"))
+    if sorted(skews) != ["fast", "slow"]:
+        raise Unmeasured(f"flat timing figures for {', '.join(sorted(skews))}, not for slow and fast")
     measured = ", ".join(f"{skew:.1f} ps {corner}" for corner, skew in skews.items())
     measured += f" ({registers} registers, flat)"
     return measured, max(skews.values()) <= limits["skew_ps"]
+
+
+# BARRED CELLS
+# Instances in a level's final netlist whose cell matches one of the flow's
+# barred patterns.
+CELL_INSTANCE = re.compile(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", re.M)
+
+
+def barred_cells(args, limits, netlist, level):
+    patterns = [pattern for text in args.barred for pattern in text.split()]
+    if not patterns:
+        raise Unmeasured("no barred cell patterns given")
+    text = read_text(netlist, f"{level} final netlist")
+    counts = {}
+    instances = 0
+    for match in CELL_INSTANCE.finditer(text):
+        cell = match.group(1)
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        instances += 1
+        if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns):
+            counts[cell] = counts.get(cell, 0) + 1
+    if instances == 0:
+        raise Unmeasured(f"no cell instance found in {short(netlist)}")
+    total = sum(counts.values())
+    measured = f"{total} of {instances} instances"
+    if counts:
+        measured += " (" + ", ".join(f"{count} {cell}" for cell, count in sorted(counts.items())) + ")"
+    return measured, total <= limits["barred_cells"]
 
 
 TARGETS = [
@@ -276,6 +309,10 @@ TARGETS = [
     ("power_ratio", lambda l: f"at least {l['power_ratio']:g}", power_ratio),
     ("static_ir", lambda l: f"at most {l['ir_pct']:g} % at {l['ir_power_scale']:g} x", static_ir),
     ("register_skew", lambda l: f"at most {l['skew_ps']:g} ps", register_skew),
+    ("barred_tile", lambda l: f"at most {l['barred_cells']:g} cells",
+     lambda args, limits: barred_cells(args, limits, args.tile_netlist, "tile")),
+    ("barred_top", lambda l: f"at most {l['barred_cells']:g} cells",
+     lambda args, limits: barred_cells(args, limits, args.top_netlist, "top")),
 ]
 
 
@@ -304,7 +341,10 @@ def main():
     parser.add_argument("--top-ir-log", required=True)
     parser.add_argument("--top-results", default="", help="folder of the database that the IR estimate names")
     parser.add_argument("--routed-top", nargs="*", default=[])
-    parser.add_argument("--skew-figures", nargs="*", default=[], help="one file a corner")
+    parser.add_argument("--skew-figures", nargs="*", default=[], help="flat timing figures, functional mode, one file a corner")
+    parser.add_argument("--tile-netlist", default="", help="the tile's final netlist")
+    parser.add_argument("--top-netlist", default="", help="the top's final netlist")
+    parser.add_argument("--barred", nargs="*", default=[], help="cell name patterns that no final netlist may hold, separated by spaces")
     parser.add_argument("--limit", type=parse_limit, action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--only", nargs="*", default=[], help="targets to judge, all by default")
     args = parser.parse_args()
