@@ -13,9 +13,18 @@ CHECK_TIMEOUT := timeout 600
 CHECK_LAYOUT = CHECK_DATABASE=$(1) CHECK_FIGURES=$(CURDIR)/$(2).txt \
                $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/check_targets_layout.tcl > $(2).log 2>&1
 
+# The flows' barred cells, less the scan flip-flops and clock gates, which the
+# scan swap and the clock gate wrapper put in on purpose. The patterns go to
+# the script as one quoted word, so the shell does not expand them.
+CHECK_BARRED = "$$($(TOP_FLOW) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //' | tr ' ' '\n' | \
+               grep -vE '^(SDF|ICG)\*$$' | tr '\n' ' ')"
+CHECK_TILE_FINAL_NETLIST ?= $(TILE_RESULTS)/6_final.v
+CHECK_TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
 CHECK_INPUTS = --floorplan-log $(TILE_LOGS)/check_floorplan.log --bench-report $(CHECK_BENCH_REPORT) \
                --tile-report $(CHECK_TILE_REPORT) --top-ir-log $(TOP_LOGS)/3_9_ir_estimate.log \
-               --top-results $(TOP_RESULTS) --routed-top $(CHECK_ROUTED_TOP)
+               --top-results $(TOP_RESULTS) --routed-top $(CHECK_ROUTED_TOP) \
+               --tile-netlist $(CHECK_TILE_FINAL_NETLIST) --top-netlist $(CHECK_TOP_FINAL_NETLIST)
 
 # FLAT TIMING
 # Only a routed top is timed flat, at both corners, with the tile's netlist
@@ -30,10 +39,9 @@ CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 CHECK_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 
-CHECK_SKEW = CHECK_CORNER=$(1) CHECK_LIBS="$(call CHECK_LIBRARIES,$(1))" \
-             CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TOP_SDC=$(CURDIR)/$(TOP_SDC) \
-             CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) CHECK_FIGURES=$(CURDIR)/$(2)_$(1).txt \
-             $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/check_targets_skew.tcl > $(2)_$(1).log 2>&1
+# The register skew is flat timing's own figure in functional mode at both
+# corners, so make flat-timing runs first.
+CHECK_SKEW_FIGURES = $(foreach corner,$(CHECK_CORNERS),$(FLAT_BUILD)/$(corner)_func.txt)
 
 # A layout step that fails leaves no figures, and its lines then fail in the
 # judge, so make goes on past it.
@@ -43,10 +51,9 @@ check-targets:
 	mkdir -p $(CHECKS_BUILD)/targets
 	-$(call CHECK_LAYOUT,$(CHECK_TILE_DATABASE),$(CHECKS_BUILD)/targets/tile)
 	-$(call CHECK_LAYOUT,$(CHECK_TOP_DATABASE),$(CHECKS_BUILD)/targets/top)
-	$(if $(wildcard $(CHECK_ROUTED_TOP)),-$(foreach corner,$(CHECK_CORNERS),$(call CHECK_SKEW,$(corner),$(CHECKS_BUILD)/targets/skew);))
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECKS_BUILD)/targets/tile.txt \
 	    --top-figures $(CHECKS_BUILD)/targets/top.txt --power-ratio $(CHECK_POWER_RATIO) --top-report $(CHECK_TOP_REPORT) \
-	    $(if $(wildcard $(CHECK_ROUTED_TOP)),--skew-figures $(foreach corner,$(CHECK_CORNERS),$(CHECKS_BUILD)/targets/skew_$(corner).txt)) \
+	    $(if $(wildcard $(CHECK_ROUTED_TOP)),--skew-figures $(CHECK_SKEW_FIGURES)) --barred $(CHECK_BARRED) \
 	    | tee $(CHECKS_BUILD)/targets/result.txt
 
 # FLAT TIMING ACROSS THE HIERARCHY
@@ -117,6 +124,8 @@ pixel_latency .*failed: run/.*FAIL$$
 power_ratio .* [0-9.]+ \(.*FAIL$$
 static_ir .* [0-9.]+ % \(\(.*FAIL$$
 register_skew .*(not measured: no routed top|ps slow).*FAIL$$
+barred_tile .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
+barred_top .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 endef
 export CHECK_BAD_LINES
 
@@ -132,9 +141,14 @@ check-targets-bad:
 	grep -q 'BENCH FAIL' $(CHECK_BAD)/bench.json
 	perl -pe 's/^(VDD worst static drop .*\()[\d.]+(%\))/$${1}2.50$$2/' $(TOP_LOGS)/3_9_ir_estimate.log > $(CHECK_BAD)/ir_estimate.log
 	grep -q '^VDD worst static drop .*(2.50%)' $(CHECK_BAD)/ir_estimate.log
+	sed '0,/^ *BUFx2_ASAP7_75t_R /s//  HB1xp67_ASAP7_75t_R /' $(CHECK_TILE_FINAL_NETLIST) > $(CHECK_BAD)/tile.v
+	sed '0,/^ *BUFx2_ASAP7_75t_R /s//  HB1xp67_ASAP7_75t_R /' $(CHECK_TOP_FINAL_NETLIST) > $(CHECK_BAD)/top.v
+	test $$(diff $(CHECK_TILE_FINAL_NETLIST) $(CHECK_BAD)/tile.v | grep -c '^>') -eq 1
+	test $$(diff $(CHECK_TOP_FINAL_NETLIST) $(CHECK_BAD)/top.v | grep -c '^>') -eq 1
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt --top-figures $(CHECK_BAD)/top.txt \
+	    --tile-netlist $(CHECK_BAD)/tile.v --top-netlist $(CHECK_BAD)/top.v --barred $(CHECK_BARRED) \
 	    --bench-report $(CHECK_BAD)/bench.json --top-ir-log $(CHECK_BAD)/ir_estimate.log --power-ratio $(CHECK_POWER_RATIO) \
-	    --skew-figures $(wildcard $(CHECKS_BUILD)/targets/skew_*.txt) \
+	    --skew-figures $(wildcard $(CHECK_SKEW_FIGURES)) \
 	    --limit utilization_pct=50 --limit power_ratio=100 --limit skew_ps=1 > $(CHECK_BAD)/result.txt; test $$? -eq 1
 	cat $(CHECK_BAD)/result.txt
 	echo "$$CHECK_BAD_LINES" | while read -r line; do \
