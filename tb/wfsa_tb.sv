@@ -891,12 +891,19 @@ module wfsa_tb;
     pix_ready_percent = 100;
     power_on_reset(40, 10);
 
+    // random texels in surface tiles 0 to 8 of the window
     for (int a = 0; a < 72; a++)
       push_fill(static_beat(7'(a)));
+
+    // Regions of eight columns with bands of four on both sides, so that every
+    // pixel of columns 8 to 55 blends. Odd regions sample 12 texels further
+    // right than even ones, so that each fetch of a tile reads other words than
+    // the fetch before, and the read data change from read to read.
     for (int eye = 0; eye < 2; eye++) begin
       for (int c = 0; c < 8; c++) begin
         word0[c] = desc_word0(8 * c, 8 * c + 8, 0, 4, 4, 0);
-        word1[c] = desc_word1((8 * c << 8) + $urandom_range(1, 255), $urandom_range(1, 255), 'h400, 'h400);
+        word1[c] = desc_word1(((8 * c + 12 * (c % 2)) << 8) + $urandom_range(1, 255), $urandom_range(1, 255),
+                              'h400, 'h400);
       end
       write_row(eye, 0, word0, word1);
     end
@@ -915,7 +922,7 @@ module wfsa_tb;
     y = 0;
     while (cycle < stop_cycle) begin
       wait_room(4);
-      push_span(new_span(y, 0, 8, 0, 0));
+      push_span(new_span(y, 8, 6, 0, 0));
       y = (y + 1) % 6;
     end
 
