@@ -191,12 +191,38 @@ macro-views:
 
 # VIRUS ACTIVITY
 # What the virus drives against the workload, read from the power ratio's
-# activity on the final netlists.
-.PHONY: virus-activity
+# activity on the final netlists. It fails when a lane of the virus blends
+# less than 99% of its pixels.
+VIRUS_ACTIVITY = python3 scripts/virus_activity.py --tile-netlist $(POWER_LAYOUT)/tile.v --top-netlist $(POWER_LAYOUT)/top.v
+
+.PHONY: virus-activity virus-activity-bad
 virus-activity: power-ratio
-	python3 scripts/virus_activity.py --work $(POWER_BUILD) --tile-netlist $(POWER_LAYOUT)/tile.v \
-	    --top-netlist $(POWER_LAYOUT)/top.v --out $(POWER_BUILD)/virus_activity.json > $(POWER_BUILD)/virus_activity.txt; \
+	$(VIRUS_ACTIVITY) --work $(POWER_BUILD) --out $(POWER_BUILD)/virus_activity.json > $(POWER_BUILD)/virus_activity.txt; \
 	    status=$$?; cat $(POWER_BUILD)/virus_activity.txt; exit $$status
+
+# The runs exchanged, a power summary without its runs, a tile table whose
+# last line has lost a field and a missing tile table must each fail, on a
+# copy of the activity that make virus-activity read.
+VIRUS_BAD := $(POWER_BUILD)/virus-bad
+
+virus-activity-bad:
+	rm -rf $(VIRUS_BAD)
+	mkdir -p $(VIRUS_BAD)
+	cp $(POWER_BUILD)/*.act $(POWER_BUILD)/ratio.virus.workload.json $(VIRUS_BAD)/
+	$(VIRUS_ACTIVITY) --work $(VIRUS_BAD) --virus workload --workload virus --out $(VIRUS_BAD)/out.json \
+	    > $(VIRUS_BAD)/swapped.txt; test $$? -eq 1
+	grep -E '^virus activity: FAIL: u_tile_[0-7] lane [01] blends 0\.[0-9]+ of its pixels in the workload run, below 0\.99$$' \
+	    $(VIRUS_BAD)/swapped.txt
+	echo '{"ratio": 2.0}' > $(VIRUS_BAD)/ratio.virus.workload.json
+	$(VIRUS_ACTIVITY) --work $(VIRUS_BAD) --out $(VIRUS_BAD)/out.json > $(VIRUS_BAD)/summary.txt; test $$? -eq 1
+	grep -E '^virus activity: FAIL: .*ratio\.virus\.workload\.json is unreadable' $(VIRUS_BAD)/summary.txt
+	cp $(POWER_BUILD)/ratio.virus.workload.json $(VIRUS_BAD)/
+	head -n 1000 $(POWER_BUILD)/virus.u_tile_3.act | sed '$$s/ [0-9]*$$//' > $(VIRUS_BAD)/virus.u_tile_3.act
+	$(VIRUS_ACTIVITY) --work $(VIRUS_BAD) --out $(VIRUS_BAD)/out.json > $(VIRUS_BAD)/cut.txt; test $$? -eq 1
+	grep -E '^virus activity: FAIL: .*virus\.u_tile_3\.act:1000: unreadable line' $(VIRUS_BAD)/cut.txt
+	rm $(VIRUS_BAD)/virus.u_tile_3.act
+	$(VIRUS_ACTIVITY) --work $(VIRUS_BAD) --out $(VIRUS_BAD)/out.json > $(VIRUS_BAD)/missing.txt; test $$? -eq 1
+	grep -E '^virus activity: FAIL: missing .*virus\.u_tile_3\.act$$' $(VIRUS_BAD)/missing.txt
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
