@@ -23,9 +23,10 @@ Run                     Core cycles  Notes
 ``test=workload``       3,699        ``FIGURE pixels_per_cycle 16.00`` over
                                      1,024 cycles with no region edge and
                                      ``pix_ready`` high; fails below 15.9
-``test=virus``          3,402        every pair in a band, random texels,
-                                     fills every cycle, fill data and
-                                     ``comp_in`` inverting every cycle
+``test=virus``          3,375        every pixel in a band, random texels
+                                     that change from read to read, fills
+                                     every cycle, fill data and ``comp_in``
+                                     inverting every cycle
 ``test=bands``          3,806        bands over several beats, narrow
                                      regions, limit values, window offsets,
                                      column wrap
@@ -118,6 +119,9 @@ Own checks
   (``make ir-maps``) measure and draw. They fail on a missing or unknown
   net, an unreadable voltage file, or a map whose worst drop lies more
   than 10% from sign-off's (``make ir-maps-bad``).
+  The virus activity also fails when a lane of the virus blends less than
+  99% of its pixels, or on an unreadable activity table or power summary
+  (``make virus-activity-bad``).
 
 Gate-level runs
 ---------------
@@ -183,55 +187,226 @@ the top's cells and 0.7% for a tile when both read sign-off's extraction
 Virus test
 ----------
 
-The virus run (``test=virus``) loads two eyes of eight 8-column regions,
-each banded by four texels on both sides, and then offers spans over random
-texels for 2,000 cycles with ``pix_ready`` high.
+The specification asks for every lane blending edge pixels over random
+texels, every buffer read and written each cycle, and the composition bus
+toggling.
+The virus run (``test=virus``) loads both eyes with eight regions of eight
+columns, each banded by four columns on both sides, so every pixel of
+columns 8 to 55 has a neighbour region.
+After the reset it fills surface tiles 0 to 8 of the window with random
+texels.
+It then offers spans of six beats from column 8 over rows 0 to 5 for 2,000
+cycles with ``pix_ready`` high.
+Odd regions sample 12 texel columns right of even ones, so each fetch of a
+tile reads other buffer words than the fetch before it.
 Meanwhile a fill beat is offered in every cycle, with a pattern that
-inverts every bit each cycle, to tiles of the window that no span reads,
-and ``comp_in`` inverts every bit each cycle.
+inverts every bit each cycle, to tiles 9 to 15 of the window, which no span
+reads, and ``comp_in`` inverts every bit each cycle.
+The model checks every pixel.
 Sign-off's power window is the steady part of this traffic, from 200
 cycles after it starts to its end (``virus_from_ns`` to ``virus_to_ns``).
 
-``make virus-activity`` measures what it achieves on the final netlists,
-from the power ratio's activity of both windows (1,024 cycles each, every
-net known).
-The tile figures are the mean of the eight tiles.
+What holds the span port
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the release run of ``make signoff`` (run record
-Release 1.0), on the final netlists with extracted parasitics.
+We traced tile 0 in the simulator's waveform of the virus run on the RTL
+(seed 1, commit 36c48cc), cycle by cycle, from the input queue exit
+through issue and the neighbour fetch to the blend stage.
+Every job is tagged, because every pair lies in a band.
+The input queue's ``bubble`` register (``wfsa_tile_inq``) is set in the
+cycle after each tagged job leaves, and it holds ``leave`` low for that one
+cycle, so a job leaves every second cycle.
+Issue fills the empty slot with the neighbour fetch of the pair before.
+``job_credit`` follows ``leave``, so the dispatcher's credit for the tile is
+used up in every second cycle.
+``deal`` needs a credit of all eight tiles (``credit_avail``), so the head
+span is dealt at one beat every two cycles, the dispatcher's two-entry span
+queue stays full, and ``span_ready`` stays low.
+The stage that stops the next job is therefore the tile input queue exit,
+and the signal is ``bubble``, which is the empty slot after a tagged job
+that the plan's pipeline provides (plan, section Tile pipeline).
 
-=================================================  =======  ========
-Figure                                             Virus    Workload
-=================================================  =======  ========
-``fill_data`` toggles per bit and cycle            0.999    0.245
-``comp_in`` toggles per bit and cycle              0.999    0.016
-``comp_out`` toggles per bit and cycle             1.000    0.016
-``pix_data`` toggles per bit and cycle             0.267    0.253
-Pixel beats per cycle                              0.533    1.000
-Tile buffer reads per cycle (of 32)                32       32
-Tile buffer writes per cycle (of 32)               32       32
-Buffer write data toggles per bit and cycle        1.000    0.245
-Buffer read data toggles per bit and cycle         0.266    0.268
-Tile cycles blending (``u_blend`` blend gate)      47%      0%
-Tile cycles passing through (pass gate)            53%      100%
-Tile neighbour path open (select, transform)       47%      0%
-Tile clock gates open, mean of 72                  29.5%    34.7%
-Tile register toggles per register and cycle       0.130    0.048
-Top register toggles per register and cycle        0.389    0.110
-Cell power at FF, mW (``make power-ratio``)        199.8    104.6
-=================================================  =======  ========
+======  =========  ========  =======  ===============  ==================  ==============  ======  ===========
+Cycle   Queue      bubble    leave    Stage 4 fetch    Stage 11 sample     credit_avail    deal    span_ready
+        head x
+======  =========  ========  =======  ===============  ==================  ==============  ======  ===========
+2000    16         0         1        neighbour, 40    primary, held       ff              1       0
+2001    24         1         0        primary, 48      neighbour, blend    00              0       0
+2002    24         0         1        neighbour, 48    primary, held       ff              1       0
+2003    32         1         0        primary, 8       neighbour, blend    00              0       0
+2004    32         0         1        neighbour, 8     primary, held       ff              1       0
+2005    40         1         0        primary, 16      neighbour, blend    00              0       0
+2006    40         0         1        neighbour, 16    primary, held       ff              1       0
+2007    48         1         0        primary, 24      neighbour, blend    00              0       1
+======  =========  ========  =======  ===============  ==================  ==============  ======  ===========
 
-The virus toggles the fill stream, the composition bus and the buffers'
-write data in every cycle, and moves 2.7 times the workload's register
-toggles in the tiles and 3.5 times at the top.
-It does not keep every lane blending.
-A tile blends in 47% of its cycles and passes pixels through in the rest,
-and pixels leave at 0.53 beats a cycle, since the span port is held back
-for 1,946 of the run's 3,654 cycles (the bench's own count).
-We have not traced which stage holds it, so a stronger virus may exist.
-The tile buffers are read and written in every cycle in both runs, since
-their enables stay high whenever the block runs; the virus differs in the
-data they carry.
-Its cell power is 1.910 times the workload's (specification: at least
-1.3), and 1.912 times in release 1.1.
+Cycles are the bench's core cycles, x is the pair's first column, and the
+values are those before the rising edge.
+In cycle 2007 the span queue has room for one cycle, because a span was
+just taken for dealing.
 
+The earlier virus (columns 0 to 63) showed the same chain.
+Its pass cycles were not pairs without a blend alone.
+The pass register (``u_blend.u_gate_pass``) loads every primary sample,
+including the sample of a blended pair, which waits there for its neighbour
+sample.
+Of the 53% pass cycles, 47 points were such primary samples and 6.7 points
+(one pair in 15 cycles) were the pairs of columns 0 to 3 and 60 to 63,
+where the table bounds the outer bands of columns 0 and 7 to zero.
+Each tile therefore resolved 7 blended pairs and one plain pair in 15
+cycles, which gives the 0.533 beats a cycle.
+
+Most that the block allows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the limits for traffic in which every lane blends on every pixel,
+from the plan's pipeline.
+
+* Pairs.
+  Every job is tagged, and the queue leaves one empty slot after each, so a
+  tile takes 0.5 pairs a cycle.
+  Nothing after the queue exit stalls, and the dealing, the job credits (8)
+  and the output reservation (20 pairs) allow one pair a cycle, so they do
+  not lower this figure.
+* Pixel beats.
+  The eight tiles take one beat in lockstep, so beats leave at 0.5 a cycle
+  (8 pixels a cycle).
+* Blend stage.
+  Each pair's neighbour sample passes the blend register once, so each
+  lane's blend stage works in 50% of the cycles, and the pass register
+  takes the primary samples in the other 50%.
+* Buffer reads.
+  Stage 4 holds a primary fetch and a neighbour fetch in turn, and each
+  reads all four banks of the tile, so the buffers are read 32 times a
+  cycle.
+* Clock gates.
+  Of the tile's 72 gates, 13 must be open in every cycle and 15 in every
+  second cycle, and the eight input queue entries each open once in 16
+  cycles.
+  That is 21.0 gates, 29.2% of 72.
+  The workload at one pair a cycle without blends opens 25.0 (34.7%).
+
+====================  =====  =================================================
+Open at most          Gates  Units
+====================  =====  =================================================
+every cycle           13     issue coordinate, address and side; texel side 6,
+                             side 7, capture and stage 8; filter stages 9 to
+                             11 of both lanes
+every second cycle    15     queue stage 0; select carry, own and neighbour;
+                             both transforms' stages 2 and 3; issue carry 2,
+                             carry 3 and edge; blend pass, blend and stage 13;
+                             output queue port register
+one cycle in 16       8      input queue entries
+never in traffic      16     region table
+never, bypassed       20     output queue entries
+====================  =====  =================================================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+``make virus-activity`` measures what the virus achieves on the final
+netlists, from the power ratio's activity of both windows (1,024 cycles
+each, every net known).
+The tile figures are the mean of the eight tiles, except the pairs and the
+lane figures, which are taken for every tile and each of its two lanes.
+A lane's blend share is read from issue's stage 4 registers (valid,
+neighbour fetch, lane enable) and the bank read enables, and it is exact
+when stage 4 holds a fetch in every cycle, as in both windows.
+The script fails when a lane of the virus blends less than 99% of its
+pixels, and on a missing or unreadable input.
+``make virus-activity-bad`` sees it fail on the runs exchanged, a power
+summary without its runs, a tile table whose last line has lost a field,
+and a missing tile table.
+
+The new figures come from ``make power-ratio THREADS=4`` and ``make
+virus-activity THREADS=4`` on commit 726945c, with the final layouts of
+release 1.1.
+The earlier virus's figures are from the release 1.1 build's activity,
+read by the same script.
+
+====================================================  ========  =======  ========
+Figure                                                Derived   Virus    Earlier
+                                                      most                virus
+====================================================  ========  =======  ========
+Lane pixels blending, least of 16 lanes               100%      100.0%   87.2%
+Pairs per tile and cycle (every tile)                 0.5       0.500    0.533
+Pixel beats per cycle                                 0.5       0.500    0.533
+Tile cycles blending (``u_blend`` blend gate)         50%       50.0%    46.7%
+Tile cycles with a primary sample (pass gate)         50%       50.0%    53.3%
+Tile buffer reads per cycle (of 32)                   32        32       32
+Tile buffer writes per cycle (of 32)                  32        32       32
+Buffer read data toggles per bit and cycle                      0.499    0.266
+Buffer write data toggles per bit and cycle                     1.000    1.000
+``fill_data`` toggles per bit and cycle                         0.999    0.999
+``comp_in`` toggles per bit and cycle                           0.999    0.999
+``comp_out`` toggles per bit and cycle                          1.000    1.000
+``pix_data`` toggles per bit and cycle                          0.250    0.267
+Tile clock gates open, mean of 72                     29.2%     29.2%    29.5%
+Tile register toggles per register and cycle                    0.162    0.130
+Top register toggles per register and cycle                     0.387    0.389
+Cell power at FF, mW (``make power-ratio``)                     211.15   200.06
+====================================================  ========  =======  ========
+
+The workload over its own window gives 0.268 read data toggles, 34.7% of
+the tile clock gates open, 0.048 and 0.110 register toggles at the tile
+and the top, and 104.63 mW.
+Its lanes never blend.
+
+The virus reaches every derived limit.
+Every lane blends on every pixel that it resolves, and the buffer read data
+now toggle at 0.499 per bit and cycle, against 0.266 when the neighbour
+fetch read the words of the primary fetch.
+The tiles' register toggles rise by a quarter.
+The cell power at FF is 2.018 times the workload's (specification: at least
+1.3), against 1.912 for the earlier virus.
+
+================  =======  =======  =======  =======  =======  ==========
+Run               Tiles    Clock    Top      Clock    Total    8 x tile 0
+================  =======  =======  =======  =======  =======  ==========
+virus             106.54   40.56    104.62   17.13    211.15   213.60
+earlier virus     95.40    40.78    104.66   17.21    200.06   202.14
+workload          63.47    44.85    41.16    18.56    104.63   104.41
+================  =======  =======  =======  =======  =======  ==========
+
+Cell power in mW at FF, each tile with its own activity; clock is the power
+with every data signal held still.
+Over sign-off's window instead (``make power-ratio-steady``, 1,808 cycles)
+the virus gives 211.16 mW and the same ratio, 2.018.
+The sign-off power and IR figures in section Power were made with the
+earlier virus and have not been rerun with this one.
+The virus's cell power is 5.5% higher (11 mW, or 4% with the memories'
+82 mW), so the top's worst static drop of release 1.1 (1.181%) would scale
+to about 1.23%, inside its 1.8% share.
+That is an estimate, not a run.
+
+Shortfalls
+~~~~~~~~~~
+
+The virus reaches the derived limits, so no structure keeps it below
+them.
+These structures of the frozen RTL keep it below the workload in the
+figures named, or leave gates closed in both runs.
+
+* The empty slot after a tagged job (``wfsa_tile_inq``, ``bubble``).
+  It halves the rate of every stage that works once a pair, so the blending
+  virus leaves 0.5 beats a cycle against the workload's 1.0, holds the span
+  port low in 1,893 cycles of the run (of 3,627 in the four-state
+  simulator and 3,375 in sign-off's Verilator run), and opens 15 gates of
+  each tile in only every second cycle.
+  With the neighbour path and the blend register, which the workload never
+  opens, the virus keeps 21.0 of 72 gates open against the workload's 25.0,
+  29.2% against 34.7%.
+  ``pix_data`` toggles at 0.250 against the workload's 0.253, since half
+  the cycles carry no new beat.
+* The output queue bypass (``wfsa_tile_outq``).
+  A pair goes straight to the port register while the tile holds a pair
+  credit, so the queue's 20 entry gates stay closed in both runs.
+  Only a pixel port stall longer than the collector's eight skid places
+  per tile would route pairs through them, without more throughput.
+  A trial on the RTL with ``pix_ready`` high in every second cycle left
+  them closed, since the beats already leave in every second cycle.
+  Longer stalls were not tried.
+* The region table's 16 gates open only for a table load, which waits
+  until the eye's tiles are empty, so no steady traffic opens them.
+* The tile buffers are read and written in every cycle in the workload as
+  well, so the virus differs there only in the data that they carry.
