@@ -374,6 +374,9 @@ Over sign-off's window instead (``make power-ratio-steady``, 1,808 cycles)
 the virus gives 211.16 mW and the same ratio, 2.018.
 The sign-off power and IR figures in section Power were made with the
 earlier virus and have not been rerun with this one.
+In sign-off's bench run the window now runs from 1,398.5 to 3,206.5 ns
+(1,808 cycles, against 1,813 before), so the next sign-off must record the
+moved ``bench_virus_to_ns``.
 The virus's cell power is 5.5% higher (11 mW, or 4% with the memories'
 82 mW), so the top's worst static drop of release 1.1 (1.181%) would scale
 to about 1.23%, inside its 1.8% share.
