@@ -84,7 +84,10 @@ HANDOFF := build/handoff
 .PHONY: handoff handoff-tile handoff-top
 handoff: handoff-tile handoff-top
 
+# The tile's views are checked against its sign-off parasitics (make
+# signoff-tile writes them) before anything is gathered.
 handoff-tile: tile-views
+	$(MAKE) --no-print-directory check-views-tile
 	mkdir -p $(HANDOFF)/wfsa_tile
 	cp $(TILE_GDS) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/wfsa_tile/
 	cp $(TILE_VIEWS)/wfsa_tile.lef $(addprefix $(TILE_VIEWS)/wfsa_tile_,$(addsuffix .lib,$(TILE_VIEW_CORNERS))) $(HANDOFF)/wfsa_tile/
@@ -134,7 +137,7 @@ VIEW_CHECK_INPUTS = $(TOP_RESULTS)/6_final.odb $(VIEW_CHECK_MACRO_LIBS) \
                         $(TILE_VIEWS)/wfsa_tile_$(corner).lib $(TOP_HANDOFF_VIEWS)/wfsa_top_$(corner).lib)
 
 VIEW_CHECK_RUN = $(CHECK_TIMEOUT) $(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl LOG_DIR=$(abspath $(3)) RUN_LOG_NAME_STEM=$(2)_$(1) \
-                 VIEW_CHECK_SIDE=$(2) VIEW_CORNER=$(1) VIEW_CHECK_DIR=$(abspath $(3)) VIEW_CHECK_SDC=$(CURDIR)/$(TOP_SDC) \
+                 VIEW_CHECK_DESIGN=wfsa_top VIEW_CHECK_SIDE=$(2) VIEW_CORNER=$(1) VIEW_CHECK_DIR=$(abspath $(3)) VIEW_CHECK_SDC=$(CURDIR)/$(TOP_SDC) \
                  VIEW_CHECK_DB=$(TOP_RESULTS)/6_final.odb VIEW_CHECK_SPEF=$(call VIEW_CHECK_SPEF,$(1)) \
                  VIEW_CHECK_TILE_LIB=$(abspath $(TILE_VIEWS)/wfsa_tile_$(1).lib) VIEW_CHECK_MACRO_LIBS="$(VIEW_CHECK_MACRO_LIBS)" \
                  VIEW_CHECK_LIBERTY=$(abspath $(or $(4),$(TOP_HANDOFF_VIEWS)/wfsa_top_$(1).lib))
@@ -173,6 +176,54 @@ check-views-bad:
 	awk '/^fill +fill_valid +core_clk +setup +rise /{ if (FILENAME ~ /good/) good = $$6; else { bad = $$6; verdict = $$NF } } \
 	    END { exit !(verdict == "FAIL" && bad - good > 19.95 && bad - good < 20.05) }' \
 	    $(VIEW_CHECK_BAD)/good/compare_slow.txt $(VIEW_CHECK_BAD)/compare_slow.txt
+
+# TILE VIEW CHECK
+# The same check on the tile's Liberty against the routed tile with the
+# tile's own sign-off parasitics, at SS and FF.
+TILE_VIEW_CHECK := build/checks/views-tile
+TILE_VIEW_CHECK_SPEF = $(abspath $(TILE_BUILD)/signoff/parasitics/$(VIEW_CHECK_RC_$(1)).spef)
+TILE_VIEW_CHECK_INPUTS = $(TILE_RESULTS)/6_final.odb \
+                         $(foreach corner,$(VIEW_CHECK_CORNERS),$(call TILE_VIEW_CHECK_SPEF,$(corner)) $(TILE_VIEWS)/wfsa_tile_$(corner).lib)
+
+TILE_VIEW_CHECK_RUN = $(CHECK_TIMEOUT) $(TILE_STAGES) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl LOG_DIR=$(abspath $(3)) \
+                      RUN_LOG_NAME_STEM=$(2)_$(1) VIEW_CHECK_DESIGN=wfsa_tile VIEW_CHECK_SIDE=$(2) VIEW_CORNER=$(1) \
+                      VIEW_CHECK_DIR=$(abspath $(3)) VIEW_CHECK_SDC=$(CURDIR)/$(TILE_SDC) VIEW_CHECK_DB=$(TILE_RESULTS)/6_final.odb \
+                      VIEW_CHECK_SPEF=$(call TILE_VIEW_CHECK_SPEF,$(1)) \
+                      VIEW_CHECK_LIBERTY=$(abspath $(or $(4),$(TILE_VIEWS)/wfsa_tile_$(1).lib))
+
+.PHONY: check-views-tile check-views-tile-bad
+check-views-tile:
+	for input in $(TILE_VIEW_CHECK_INPUTS); do test -s $$input || { echo "missing: $$input"; exit 1; }; done
+	rm -rf $(TILE_VIEW_CHECK)
+	mkdir -p $(TILE_VIEW_CHECK)
+	status=0; \
+	$(foreach corner,$(VIEW_CHECK_CORNERS), \
+	    { $(call TILE_VIEW_CHECK_RUN,$(corner),routed,$(TILE_VIEW_CHECK)) && \
+	      $(call TILE_VIEW_CHECK_RUN,$(corner),view,$(TILE_VIEW_CHECK)); } || status=1;) \
+	exit $$status
+
+# A copy of the tile's SS view with the setup of job_valid's rising edge
+# 20 ps later must fail on that arc alone, against the same routed figures
+# as the view itself.
+TILE_VIEW_CHECK_BAD := $(TILE_VIEW_CHECK)-bad
+
+check-views-tile-bad:
+	for input in $(TILE_VIEW_CHECK_INPUTS); do test -s $$input || { echo "missing: $$input"; exit 1; }; done
+	rm -rf $(TILE_VIEW_CHECK_BAD)
+	mkdir -p $(TILE_VIEW_CHECK_BAD)/good
+	perl -0pe 's{(pin\("job_valid"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)}{my ($$head, $$values) = ($$1, $$2); $$head . ($$values =~ s/-?\d+(?:\.\d+)?/$$&+20/gre)}se' \
+	    $(TILE_VIEWS)/wfsa_tile_slow.lib > $(TILE_VIEW_CHECK_BAD)/wfsa_tile_slow.lib
+	! cmp -s $(TILE_VIEWS)/wfsa_tile_slow.lib $(TILE_VIEW_CHECK_BAD)/wfsa_tile_slow.lib
+	$(call TILE_VIEW_CHECK_RUN,slow,routed,$(TILE_VIEW_CHECK_BAD))
+	cp $(TILE_VIEW_CHECK_BAD)/routed_slow.txt $(TILE_VIEW_CHECK_BAD)/wfsa_view_check.v $(TILE_VIEW_CHECK_BAD)/good/
+	-$(call TILE_VIEW_CHECK_RUN,slow,view,$(TILE_VIEW_CHECK_BAD)/good)
+	test -s $(TILE_VIEW_CHECK_BAD)/good/compare_slow.txt
+	$(call TILE_VIEW_CHECK_RUN,slow,view,$(TILE_VIEW_CHECK_BAD),$(TILE_VIEW_CHECK_BAD)/wfsa_tile_slow.lib); test $$? -ne 0
+	diff $(TILE_VIEW_CHECK_BAD)/good/compare_slow.txt $(TILE_VIEW_CHECK_BAD)/compare_slow.txt | grep '^[<>]'; \
+	    test $$(diff $(TILE_VIEW_CHECK_BAD)/good/compare_slow.txt $(TILE_VIEW_CHECK_BAD)/compare_slow.txt | grep -c '^>') -eq 1
+	awk '/^job +job_valid +core_clk +setup +rise /{ if (FILENAME ~ /good/) good = $$6; else { bad = $$6; verdict = $$NF } } \
+	    END { exit !(verdict == "FAIL" && bad - good > 19.95 && bad - good < 20.05) }' \
+	    $(TILE_VIEW_CHECK_BAD)/good/compare_slow.txt $(TILE_VIEW_CHECK_BAD)/compare_slow.txt
 
 # MACRO VIEWS
 # Liberty for sign-off: timing as shipped, no power data, so that sign-off

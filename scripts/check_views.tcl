@@ -2,6 +2,7 @@ proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "check_views.tcl: $name is not set" }
     return $::env($name)
 }
+set design [need VIEW_CHECK_DESIGN]
 set side [need VIEW_CHECK_SIDE]
 set corner [need VIEW_CORNER]
 set folder [need VIEW_CHECK_DIR]
@@ -16,48 +17,92 @@ set input_slew 20
 set limit_ps 5.0
 
 # SAMPLED ARCS
-# Group, port, clock, checks and edges. Every port group of the interface is
-# sampled. A reset is timed only where it is released, and BIST is reached
-# through the register port.
-set samples {
-    span      span_valid     core_clk {setup hold} {rise fall}
-    span      span_data[0]   core_clk {setup hold} {rise fall}
-    span      span_data[39]  core_clk {setup hold} {rise fall}
-    span      span_ready     core_clk {max min}    {rise fall}
-    fill      fill_valid     core_clk {setup hold} {rise fall}
-    fill      fill_addr[0]   core_clk {setup hold} {rise fall}
-    fill      fill_addr[13]  core_clk {setup hold} {rise fall}
-    fill      fill_keep[7]   core_clk {setup hold} {rise fall}
-    fill      fill_data[0]   core_clk {setup hold} {rise fall}
-    fill      fill_data[511] core_clk {setup hold} {rise fall}
-    fill      fill_ready     core_clk {max min}    {rise fall}
-    pixel     pix_ready      core_clk {setup hold} {rise fall}
-    pixel     pix_valid      core_clk {max min}    {rise fall}
-    pixel     pix_data[0]    core_clk {max min}    {rise fall}
-    pixel     pix_data[479]  core_clk {max min}    {rise fall}
-    bus       comp_in[0]     core_clk {setup hold} {rise fall}
-    bus       comp_in[511]   core_clk {setup hold} {rise fall}
-    bus       comp_out[0]    core_clk {max min}    {rise fall}
-    bus       comp_out[511]  core_clk {max min}    {rise fall}
-    register  reg_req        reg_clk  {setup hold} {rise fall}
-    register  reg_write      reg_clk  {setup hold} {rise fall}
-    register  reg_addr[8]    reg_clk  {setup hold} {rise fall}
-    register  reg_wdata[0]   reg_clk  {setup hold} {rise fall}
-    register  reg_wdata[63]  reg_clk  {setup hold} {rise fall}
-    register  reg_ack        reg_clk  {max min}    {rise fall}
-    register  reg_rdata[0]   reg_clk  {max min}    {rise fall}
-    register  reg_rdata[63]  reg_clk  {max min}    {rise fall}
-    scan      scan_en        core_clk {setup hold} {rise fall}
-    scan      scan_en        reg_clk  {setup hold} {rise fall}
-    scan      scan_in[0]     core_clk {setup hold} {rise fall}
-    scan      scan_in[15]    core_clk {setup hold} {rise fall}
-    scan      scan_in[16]    reg_clk  {setup hold} {rise fall}
-    scan      scan_out[0]    core_clk {max min}    {rise fall}
-    scan      scan_out[15]   core_clk {max min}    {rise fall}
-    scan      scan_out[16]   reg_clk  {max min}    {rise fall}
-    reset     core_rst_n     core_clk {setup}      {rise}
-    reset     reg_rst_n      reg_clk  {setup}      {rise}
+# Clocks, then group, port, clock, checks and edges of every sampled arc.
+# Every port group of each interface is sampled. A reset is timed only where
+# it is released, and the top's BIST is reached through the register port.
+# The tile's reset is synchronous and has no exception, so its release keeps
+# the hold check as well. rgn_data[51] and [63] are unread, so bit 62 stands
+# for the top of the word.
+set levels {
+    wfsa_top {
+        {core_clk reg_clk}
+        span      span_valid     core_clk {setup hold} {rise fall}
+        span      span_data[0]   core_clk {setup hold} {rise fall}
+        span      span_data[39]  core_clk {setup hold} {rise fall}
+        span      span_ready     core_clk {max min}    {rise fall}
+        fill      fill_valid     core_clk {setup hold} {rise fall}
+        fill      fill_addr[0]   core_clk {setup hold} {rise fall}
+        fill      fill_addr[13]  core_clk {setup hold} {rise fall}
+        fill      fill_keep[7]   core_clk {setup hold} {rise fall}
+        fill      fill_data[0]   core_clk {setup hold} {rise fall}
+        fill      fill_data[511] core_clk {setup hold} {rise fall}
+        fill      fill_ready     core_clk {max min}    {rise fall}
+        pixel     pix_ready      core_clk {setup hold} {rise fall}
+        pixel     pix_valid      core_clk {max min}    {rise fall}
+        pixel     pix_data[0]    core_clk {max min}    {rise fall}
+        pixel     pix_data[479]  core_clk {max min}    {rise fall}
+        bus       comp_in[0]     core_clk {setup hold} {rise fall}
+        bus       comp_in[511]   core_clk {setup hold} {rise fall}
+        bus       comp_out[0]    core_clk {max min}    {rise fall}
+        bus       comp_out[511]  core_clk {max min}    {rise fall}
+        register  reg_req        reg_clk  {setup hold} {rise fall}
+        register  reg_write      reg_clk  {setup hold} {rise fall}
+        register  reg_addr[8]    reg_clk  {setup hold} {rise fall}
+        register  reg_wdata[0]   reg_clk  {setup hold} {rise fall}
+        register  reg_wdata[63]  reg_clk  {setup hold} {rise fall}
+        register  reg_ack        reg_clk  {max min}    {rise fall}
+        register  reg_rdata[0]   reg_clk  {max min}    {rise fall}
+        register  reg_rdata[63]  reg_clk  {max min}    {rise fall}
+        scan      scan_en        core_clk {setup hold} {rise fall}
+        scan      scan_en        reg_clk  {setup hold} {rise fall}
+        scan      scan_in[0]     core_clk {setup hold} {rise fall}
+        scan      scan_in[15]    core_clk {setup hold} {rise fall}
+        scan      scan_in[16]    reg_clk  {setup hold} {rise fall}
+        scan      scan_out[0]    core_clk {max min}    {rise fall}
+        scan      scan_out[15]   core_clk {max min}    {rise fall}
+        scan      scan_out[16]   reg_clk  {max min}    {rise fall}
+        reset     core_rst_n     core_clk {setup}      {rise}
+        reset     reg_rst_n      reg_clk  {setup}      {rise}
+    }
+    wfsa_tile {
+        {core_clk}
+        job       job_valid       core_clk {setup hold} {rise fall}
+        job       job_data[0]     core_clk {setup hold} {rise fall}
+        job       job_data[24]    core_clk {setup hold} {rise fall}
+        job       job_credit      core_clk {max min}    {rise fall}
+        region    rgn_valid       core_clk {setup hold} {rise fall}
+        region    rgn_addr[0]     core_clk {setup hold} {rise fall}
+        region    rgn_addr[3]     core_clk {setup hold} {rise fall}
+        region    rgn_data[0]     core_clk {setup hold} {rise fall}
+        region    rgn_data[62]    core_clk {setup hold} {rise fall}
+        bank      bank_ren[0]     core_clk {max min}    {rise fall}
+        bank      bank_ren[3]     core_clk {max min}    {rise fall}
+        bank      bank_raddr[0]   core_clk {max min}    {rise fall}
+        bank      bank_raddr[27]  core_clk {max min}    {rise fall}
+        bank      bank_rdata[0]   core_clk {setup hold} {rise fall}
+        bank      bank_rdata[255] core_clk {setup hold} {rise fall}
+        pair      pair_pop        core_clk {setup hold} {rise fall}
+        pair      pair_valid      core_clk {max min}    {rise fall}
+        pair      pair_data[0]    core_clk {max min}    {rise fall}
+        pair      pair_data[59]   core_clk {max min}    {rise fall}
+        bist      bist_en         core_clk {setup hold} {rise fall}
+        bist      bist_clear      core_clk {setup hold} {rise fall}
+        bist      bist_rd         core_clk {setup hold} {rise fall}
+        bist      bist_addr[0]    core_clk {setup hold} {rise fall}
+        bist      bist_addr[6]    core_clk {setup hold} {rise fall}
+        bist      bist_expect     core_clk {setup hold} {rise fall}
+        bist      bist_fail[0]    core_clk {max min}    {rise fall}
+        bist      bist_fail[3]    core_clk {max min}    {rise fall}
+        scan      scan_en         core_clk {setup hold} {rise fall}
+        scan      scan_in[0]      core_clk {setup hold} {rise fall}
+        scan      scan_in[3]      core_clk {setup hold} {rise fall}
+        scan      scan_out[0]     core_clk {max min}    {rise fall}
+        scan      scan_out[3]     core_clk {max min}    {rise fall}
+        reset     tile_rst_n      core_clk {setup hold} {rise}
+    }
 }
+if {![dict exists $levels $design]} { error "check_views.tcl: no sample list for $design" }
+set samples [lassign [dict get $levels $design] clocks]
 
 # CONSTRAINTS
 # The views are written without the driving cell and with scan_en free, and
@@ -69,7 +114,7 @@ set samples {
 set channel [open $sdc_file]
 set lines [split [read $channel] \n]
 close $channel
-set dropped {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty|source|set\s+\w+_outside|set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M}
+set dropped {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty|source|set\s+\w*outside|set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M}
 if {$side eq "view"} { append dropped {|^\s*set\s+typical_only\M|\$typical_only} }
 set kept [lsearch -all -inline -not -regexp $lines $dropped]
 set constraints $folder/constraints_${side}_$corner.sdc
@@ -79,7 +124,8 @@ close $channel
 
 proc constrain {constraints} {
     source $constraints
-    if {[llength [all_clocks]] != 2} { error "check_views.tcl: expected core_clk and reg_clk, found [llength [all_clocks]] clocks" }
+    set names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    if {$names ne [lsort $::clocks]} { error "check_views.tcl: expected the clocks $::clocks, found $names" }
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     unset_case_analysis [get_ports scan_en]
@@ -120,13 +166,17 @@ proc arcs {} {
     return $figures
 }
 
-# ROUTED TOP
+# ROUTED LAYOUT
+# The top is read with the memories and the tile's view of the same corner.
 if {$side eq "routed"} {
     set library_lists {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
     foreach library [need [dict get $library_lists $corner]] { read_liberty $library }
-    foreach library [need VIEW_CHECK_MACRO_LIBS] { read_liberty $library }
-    read_liberty [need VIEW_CHECK_TILE_LIB]
+    if {$design eq "wfsa_top"} {
+        foreach library [need VIEW_CHECK_MACRO_LIBS] { read_liberty $library }
+        read_liberty [need VIEW_CHECK_TILE_LIB]
+    }
     read_db [need VIEW_CHECK_DB]
+    if {[[ord::get_db_block] getName] ne $design} { error "check_views.tcl: [need VIEW_CHECK_DB] holds no $design" }
     constrain $constraints
     read_spef [need VIEW_CHECK_SPEF]
 
@@ -135,7 +185,9 @@ if {$side eq "routed"} {
     close $channel
 
     # WRAPPER
-    # The top as one cell, every port brought out under its own name
+    # The block as one cell, every signal port brought out under its own
+    # name. The tile's supply ports stay out, since its view gives them as
+    # supply pins.
     set buses {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -143,6 +195,7 @@ if {$side eq "routed"} {
         set index ""
         regexp {^(\w+)\[(\d+)\]$} $name -> base index
         set direction [get_property $port direction]
+        if {$direction ni {input output inout}} continue
         if {![dict exists $buses $base]} { dict set buses $base [list $direction {}] }
         if {$index ne ""} { dict set buses $base [list $direction [concat [lindex [dict get $buses $base] 1] $index]] }
     }
@@ -155,15 +208,15 @@ if {$side eq "routed"} {
     set channel [open $wrapper w]
     puts $channel "module wfsa_view_check ([join [dict keys $buses] {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "  wfsa_top u_top ([join [lmap base [dict keys $buses] { string cat . $base ( $base ) }] {, }]);"
+    puts $channel "  $design u_block ([join [lmap base [dict keys $buses] { string cat . $base ( $base ) }] {, }]);"
     puts $channel "endmodule"
     close $channel
 
     # CLOCK INSERTION
-    # Nominal latency from the clock port, without the derates, at the top's
-    # own registers, the memories and the tiles' clock pins
+    # Nominal latency from the clock port, without the derates, at the
+    # registers, and in the top also at the memories and the tiles' clock pins
     unset_timing_derate
-    foreach clock {core_clk reg_clk} {
+    foreach clock $clocks {
         set sinks {}
         foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
             set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -184,8 +237,8 @@ if {$side eq "routed"} {
     exit 0
 }
 
-# VIEW OF THE TOP
-# The top's Liberty as one cell, read without a LEF
+# VIEW
+# The block's Liberty as one cell, read without a LEF
 if {$side ne "view"} { error "check_views.tcl: VIEW_CHECK_SIDE is routed or view, not $side" }
 foreach file [list $routed_figures $wrapper] {
     if {![file readable $file]} { error "check_views.tcl: $file is missing, so the routed side has not run" }
