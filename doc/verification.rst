@@ -114,6 +114,12 @@ Own checks
   clock-to-output arcs of every port group of the top's Liberty against
   the routed top with sign-off's parasitics, at SS and FF, within 5 ps.
   ``make check-views-bad`` sees it fail on one arc shifted by 20 ps.
+* Hand-off view check of the tile (``make check-views-tile``, run by
+  ``make handoff-tile``): the same check on 130 arcs of every port group of
+  the tile's Liberty against the routed tile with its own sign-off
+  parasitics. The release 1.1 views fail it on 5 arcs at SS and 2 at FF,
+  by up to 6.3 ps (run ``handoff-views-tile``).
+  ``make check-views-tile-bad`` sees one arc shifted by 20 ps fail.
 * Virus activity (``make virus-activity``) and the IR maps
   (``make ir-maps``) measure and draw. They fail on a missing or unknown
   net, an unreadable voltage file, or a map whose worst drop lies more

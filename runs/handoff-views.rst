@@ -226,7 +226,8 @@ Not checked
 * Output slew tables, and the ports that are not sampled.
 * The TT view, and the shift mode.
 * The tile's views against the tile's sign-off parasitics. They are written
-  the same way as the top's, from the flow's extraction.
+  the same way as the top's, from the flow's extraction. The later run in
+  Tile views checks them.
 * The top's LEF.
 
 Per arc
@@ -751,3 +752,238 @@ corner. The full lists with both edges are ``compare_slow.txt`` and
      - -43.6
      - -27.0
      - -27.1
+
+Tile views
+----------
+
+We ran the same check on the tile's SS and FF views, as ``make tile-views``
+wrote them from the flow's extraction, against the routed tile with the
+tile's own sign-off parasitics.
+The build is the release 1.1 build, whose layouts are unchanged since, and
+the command was ``make check-views-tile THREADS=4`` at commit 23bf815.
+It fails at both corners, 5 of 130 arcs at SS and 2 at FF, by up to
+6.3 ps.
+
+::
+
+    VIEW CHECK FAIL at slow: 5 of 130 arcs differ by more than 5.0 ps
+    VIEW CHECK FAIL at fast: 2 of 130 arcs differ by more than 5.0 ps
+
+Check
+~~~~~
+
+``scripts/check_views.tcl`` now takes the design and keeps one sample list
+for each level.
+For the tile the routed side reads the cells of the corner, the tile's
+final database and sign-off's SPEF of the corner, and the wrapper leaves
+the supply ports out.
+Constraints, slews, loads, the 5 ps limit and the two sessions a corner
+are as for the top, and each session runs in the tile's flow.
+Both corners take 7 s together.
+
+The sample holds 33 ports from every port group of the tile interface:
+
+* ``job_valid``, ``job_data[0]``, ``job_data[24]`` and ``job_credit``
+* ``rgn_valid``, ``rgn_addr[0]``, ``rgn_addr[3]``, ``rgn_data[0]`` and
+  ``rgn_data[62]``
+* ``bank_ren[0]``, ``bank_ren[3]``, ``bank_raddr[0]``, ``bank_raddr[27]``,
+  ``bank_rdata[0]`` and ``bank_rdata[255]``
+* ``pair_pop``, ``pair_valid``, ``pair_data[0]`` and ``pair_data[59]``
+* ``bist_en``, ``bist_clear``, ``bist_rd``, ``bist_addr[0]``,
+  ``bist_addr[6]``, ``bist_expect``, ``bist_fail[0]`` and ``bist_fail[3]``
+* ``scan_en``, ``scan_in[0]``, ``scan_in[3]``, ``scan_out[0]`` and
+  ``scan_out[3]``
+* ``tile_rst_n`` at its release
+
+Every other port is read at both edges, which gives 130 arcs a corner.
+``tile_rst_n`` is a synchronous reset with no exception, so its release is
+checked for hold as well as setup.
+``rgn_data[51]`` and ``rgn_data[63]`` are unread, so bit 62 is sampled.
+A first run with bit 63 found no path on either side and failed those
+four arcs, as the check must.
+
+Result
+~~~~~~
+
+The largest difference of each port group, view minus routed, in ps.
+The two trial columns are explained under Cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 13 9 13 9 17 17
+
+   * - Ports
+     - Arcs
+     - SS, largest
+     - SS, over 5 ps
+     - FF, largest
+     - FF, over 5 ps
+     - Flow's SPEF on the routed side, SS / FF
+     - Views from sign-off's SPEF, SS / FF
+   * - job
+     - 16
+     - 3.1
+     - 0
+     - 1.3
+     - 0
+     - 0.5 / 0.5
+     - 0.6 / 0.6
+   * - region
+     - 20
+     - 2.2
+     - 0
+     - 1.2
+     - 0
+     - 0.5 / 0.5
+     - 0.5 / 0.6
+   * - bank
+     - 24
+     - 5.1
+     - 1
+     - 2.1
+     - 0
+     - 0.5 / 0.3
+     - 0.5 / 0.3
+   * - pair
+     - 16
+     - 6.3
+     - 3
+     - 5.6
+     - 2
+     - 1.7 / 1.8
+     - 2.0 / 2.0
+   * - BIST
+     - 32
+     - 4.3
+     - 0
+     - 1.8
+     - 0
+     - 0.5 / 0.3
+     - 0.5 / 0.3
+   * - scan
+     - 20
+     - 5.5
+     - 1
+     - 3.9
+     - 0
+     - 7.9 / 4.8
+     - 7.9 / 4.8
+   * - reset
+     - 2
+     - 0.5
+     - 0
+     - 0.1
+     - 0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+
+The failing arcs, from ``compare_slow.txt`` and ``compare_fast.txt``:
+
+::
+
+    slow  bank      bank_ren[0]    core_clk max   rise     357.4     352.4    +5.1  FAIL
+    slow  pair      pair_pop       core_clk setup rise     -33.2     -27.0    -6.2  FAIL
+    slow  pair      pair_pop       core_clk setup fall     -28.3     -22.1    -6.3  FAIL
+    slow  pair      pair_valid     core_clk max   rise     378.2     373.0    +5.2  FAIL
+    slow  scan      scan_out[3]    core_clk min   rise     273.1     278.5    -5.5  FAIL
+    fast  pair      pair_pop       core_clk setup rise     -26.7     -21.5    -5.2  FAIL
+    fast  pair      pair_pop       core_clk setup fall     -27.5     -21.9    -5.6  FAIL
+
+The view asks 6.3 ps less setup of ``pair_pop`` than the routed tile does,
+which is optimistic at the top, and 4.0 ps more hold.
+The late outputs are up to 5.2 ps late in the view, on the safe side, and
+the early outputs up to 4.6 ps late, on the optimistic side but within the
+limit.
+The register clock latency at SS is 183.4 / 189.4 / 198.8 ps (least, mean,
+largest) with sign-off's parasitics and 184.8 / 190.4 / 200.9 ps with the
+flow's.
+
+Cause
+~~~~~
+
+There are two causes.
+
+The first is the parasitics, as it was for the top.
+``flow/tile/views.tcl`` reads the flow's own extraction (``6_final.spef``),
+while sign-off extracts the tile afresh with the via resistances set.
+Over the tile's 23,621 nets sign-off's SPEF has 10.4% less capacitance
+(14.04 pF against 15.67 pF) and 2.1% more resistance.
+The two paths that fail most show both effects:
+
+* ``pair_pop`` crosses 12.7 fF of wire to its input buffer.
+  The wire takes 8.83 ps with sign-off's SPEF and 6.72 ps with the flow's,
+  the data reach the port register 3.6 ps later, and the register's clock
+  arrives 0.7 ps earlier.
+* ``pair_valid``'s output net has 13.92 fF against 14.53 fF, and the clock
+  leaf before it 7.66 fF against 8.12 fF, so the port is reached 5.6 ps
+  earlier (373.0 ps against 378.6 ps).
+
+With the flow's SPEF on the routed side every arc but the early
+``scan_out[3]`` agrees within 1.8 ps.
+Views written again in a trial, with a copy of ``views.tcl`` that reads
+sign-off's SPEF of each corner, agree within 2.0 ps, again but for the
+early ``scan_out[3]``.
+
+The second is the early ``scan_out[3]`` arc, 7.9 ps early at SS and
+4.8 ps at FF with either SPEF.
+In the run itself sign-off's parasitics take back 2.4 ps of it at SS, so
+it shows as 5.5 ps.
+``flow/tile/scan_ports.tcl`` put the port's buffer on the whole net of
+``bist_en_q``, the last register of chain 3, so the buffer drives the port
+and 25 gate inputs inside the tile.
+The view gives ``scan_out[3]`` a capacitance range of 12.47 to 15.41 fF
+and starts its output tables at 15.41 fF, the larger pin capacitance with
+no external load.
+On the early path the timer takes the low end of the range, so with the
+4 fF load it reads the table at 16.47 fF instead of 19.41 fF.
+At a 20 ps clock slew the early table gives 284.5 ps at 15.41 fF and
+305.8 ps at 23.04 fF, so the shortfall of 2.94 fF costs 8.2 ps, or 7.8 ps
+after the 5% early derate.
+At 19.41 fF the table gives 280.9 ps after the derate, against 281.0 ps in
+the routed tile with the flow's SPEF.
+OpenSTA 3.1.0 (``sta``) reads the view at the same 16.47 fF and 273.1 ps.
+Every other tile output has a range of under 0.3 fF and is not affected.
+The late arcs use the upper end, which matches the tables.
+
+Nothing was changed to clear the fails, and the limit stays at 5 ps.
+Two changes would, each of which moves the tile's views or layout, which
+the top is built on:
+
+* ``views.tcl`` reads sign-off's SPEF of its corner, as the top's does.
+  This clears every fail but ``scan_out[3]`` (trial above).
+* ``scan_out[3]`` gets a buffer that drives the port alone, which needs
+  the tile laid out again.
+
+Until then ``make check-views-tile`` fails on these views, and so do
+``make handoff-tile`` and ``make signoff``, which run it.
+The release's flat timing reads every tile with sign-off's extraction, so
+the paths across the tile edges of this top were timed without the views'
+error.
+
+Bad input
+~~~~~~~~~
+
+``make check-views-tile-bad`` shifts the SS table of ``job_valid``'s rising
+setup by 20 ps in a copy of the view.
+Exactly that arc changes, from a pass to a fail, and the target passes:
+
+::
+
+    < job       job_valid      core_clk setup rise     -37.5     -36.7    -0.7  PASS
+    > job       job_valid      core_clk setup rise     -17.5     -36.7   +19.3  FAIL
+    VIEW CHECK FAIL at slow: 6 of 130 arcs differ by more than 5.0 ps
+
+A missing view stops the target before any session starts.
+At the same commit ``make check-views`` passes at both corners (142 arcs
+within 5.0 ps each), with compare and routed lists that equal the release
+1.1 build's byte for byte, and ``make check-views-bad`` fails the shifted
+``fill_valid`` arc alone (-0.2 ps to +19.8 ps).
+
+Not checked
+~~~~~~~~~~~
+
+* The tile's TT view, output slew tables, the unsampled ports and the
+  shift mode.
+* Paths inside the tile from ``bist_en_q`` at any load on ``scan_out[3]``
+  other than the constraints' 4 fF. No Liberty view holds them.
+* The tile's LEF.

@@ -23,3 +23,4 @@ top-row-ends-floorplan-tracks,2026-12-25,wfsa_top,whole sign-off (trial clone),0
 top-row-ends-pre-grt-82,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0831,0.000,0.0087,"7,108 tracks",0,,,"not kept: straps before global routing, placement and tree as release-1.0; a strap just past a row end was taken to serve the row, so IR stayed 12.3/13.0 mV"
 top-row-ends-pre-grt-96,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0927,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"kept: SIGNOFF PASS wfsa_top (30); IR 9.09 mV VDD / 7.91 mV VSS; repeated by release-1.1"
 release-1.1,2026-12-25,"wfsa_tile, wfsa_top",make signoff from a clean clone of 5b26df6 (one call),0.093,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.181% top, 0.175% tile, combined 1.695% at 1.25 x; ten release-1.0 hot spots 4.5 to 6.5 mV; power ratio 1.912; flat setup +0.040 hold +0.0085 skew 82.5 ps"
+handoff-views-tile,2026-12-26,wfsa_tile,timing views against routed timing (make check-views-tile at 23bf815),,,,,,,,"release 1.1 views fail: 5 of 130 arcs at SS and 2 at FF, largest 6.3 ps (pair_pop setup); the flow's extraction in the views, and a 2.9 fF low early load on scan_out[3], whose buffer drives 25 inner loads; check-views unchanged"
