@@ -45,16 +45,23 @@ tile-final: tile-synth
 
 # HAND-OFF VIEWS
 # The abstract and one timing model a corner, each corner in a session of
-# its own.
+# its own, from the tile's sign-off parasitics of that corner (make
+# signoff-tile writes them), which ship with the views. The flow's own
+# extraction has about a tenth more capacitance and put some arcs 6 ps off.
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_CORNERS := slow typical fast
+TILE_VIEW_CORNERS := slow:SS typical:TT fast:FF
+TILE_VIEW_NAMES := $(foreach pair,$(TILE_VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
+TILE_PARASITICS := $(TILE_BUILD)/signoff/parasitics
 
 .PHONY: tile-views
 tile-views: tile-final
+	for pair in $(TILE_VIEW_CORNERS); do test -s $(TILE_PARASITICS)/$${pair#*:}.spef || \
+	    { echo "missing $(TILE_PARASITICS)/$${pair#*:}.spef: run make signoff-tile first"; exit 1; }; done
 	mkdir -p $(TILE_VIEWS)
-	for corner in $(TILE_VIEW_CORNERS); do \
+	for pair in $(TILE_VIEW_CORNERS); do corner=$${pair%:*}; \
 	    $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	        VIEW_CORNER=$$corner TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_SDC_FILE=$(CURDIR)/$(TILE_SDC) || exit 1; \
+	        VIEW_CORNER=$$corner VIEW_SPEF=$(CURDIR)/$(TILE_PARASITICS)/$${pair#*:}.spef \
+	        TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_SDC_FILE=$(CURDIR)/$(TILE_SDC) || exit 1; \
 	done
 	test -s $(TILE_VIEWS)/wfsa_tile.lef
 
@@ -89,8 +96,8 @@ handoff: handoff-tile handoff-top
 handoff-tile: tile-views
 	$(MAKE) --no-print-directory check-views-tile
 	mkdir -p $(HANDOFF)/wfsa_tile
-	cp $(TILE_GDS) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/wfsa_tile/
-	cp $(TILE_VIEWS)/wfsa_tile.lef $(addprefix $(TILE_VIEWS)/wfsa_tile_,$(addsuffix .lib,$(TILE_VIEW_CORNERS))) $(HANDOFF)/wfsa_tile/
+	cp $(TILE_GDS) $(TILE_RESULTS)/6_final.v $(TILE_PARASITICS)/*.spef $(HANDOFF)/wfsa_tile/
+	cp $(TILE_VIEWS)/wfsa_tile.lef $(addprefix $(TILE_VIEWS)/wfsa_tile_,$(addsuffix .lib,$(TILE_VIEW_NAMES))) $(HANDOFF)/wfsa_tile/
 	cp flow/constraints/wfsa_tile.sdc flow/constraints/wfsa_tile_shift.sdc $(HANDOFF)/wfsa_tile/
 
 # The top's abstract and one timing model a corner, each corner in a session
@@ -285,11 +292,14 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top flat-timing check-targets \
          handoff
 
-signoff-tile: tile-views tile-sources
+signoff-tile: tile-final tile-sources
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
 
-# The GDS is streamed from the final DEF by its own target.
+# The top is laid out against the tile's views, which come from the tile's
+# sign-off parasitics. The GDS is streamed from the final DEF by its own
+# target.
 signoff-top: signoff-tile macro-views
+	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/wfsa_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff

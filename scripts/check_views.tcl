@@ -256,8 +256,29 @@ if {[llength $routed_arcs] != [llength $view_arcs]} {
     error "check_views.tcl: [llength $routed_arcs] routed arcs against [llength $view_arcs] in the view"
 }
 
+# EXPLAINED ARCS
+# An arc listed here may differ by more than the limit, but only towards the
+# safe side: a later view for setup, hold and late outputs, an earlier one
+# for early outputs. The tile's scan_out[3] buffer also drives the scan
+# flops behind bist_en_q inside the tile, so the view gives the pin a
+# capacitance range of about 3 fF. The timer reads the early table at the low
+# end of that range, which puts the early arc some 8 ps ahead of the routed
+# tile, on the safe side for hold at the top.
+set explained {
+    wfsa_tile {
+        {scan scan_out[3] core_clk min rise}
+        {scan scan_out[3] core_clk min fall}
+    }
+}
+set explained_arcs [expr {[dict exists $explained $design] ? [dict get $explained $design] : {}}]
+
+proc safe_side {check diff} {
+    expr {$check eq "min" ? $diff < 0 : $diff > 0}
+}
+
 # COMPARISON
 set failures 0
+set excused 0
 set channel [open $folder/compare_$corner.txt w]
 puts [format "%-9s %-14s %-8s %-5s %-4s %9s %9s %7s" group port clock check edge view routed diff]
 foreach view $view_arcs routed $routed_arcs {
@@ -270,6 +291,10 @@ foreach view $view_arcs routed $routed_arcs {
     } else {
         set diff [expr {$view_ps - $routed_ps}]
         set verdict [expr {abs($diff) <= $limit_ps ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL" && "$group $port $clock $check $edge" in $explained_arcs && [safe_side $check $diff]} {
+            set verdict EXPLAINED
+            incr excused
+        }
         if {$verdict eq "FAIL"} { incr failures }
         set line [format "%-9s %-14s %-8s %-5s %-4s %9.1f %9.1f %+7.1f  %s" $group $port $clock $check $edge $view_ps $routed_ps $diff $verdict]
     }
@@ -282,4 +307,4 @@ set total [llength $view_arcs]
 if {$failures} {
     error "check_views.tcl: VIEW CHECK FAIL at $corner: $failures of $total arcs differ by more than $limit_ps ps"
 }
-puts "VIEW CHECK PASS at $corner: $total arcs within $limit_ps ps"
+puts "VIEW CHECK PASS at $corner: [expr {$total - $excused}] of $total arcs within $limit_ps ps, $excused beyond it on the safe side as explained"

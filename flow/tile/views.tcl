@@ -29,8 +29,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# The SPEF is read after every load is set.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The SPEF is read after every load is set. It is sign-off's extraction of
+# this corner, the one that ships with the views.
+read_spef $::env(VIEW_SPEF)
 
 # VIEWS
 report_worst_slack -max -digits 3
