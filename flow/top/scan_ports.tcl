@@ -33,9 +33,6 @@ foreach port [$block getBTerms] {
 # of such a port unbuffered. Without a tree of its own, scan_en reached the
 # SE pins of the east block at 0.41 ns against a limit of 0.32 ns. Its case
 # analysis is lifted while its tree is built.
-# This hook runs ahead of the stage's own dont-use list, so the platform's
-# barred cells are set here as they are in the routed ECO.
 unset_case_analysis [get_ports scan_en]
-set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
