@@ -53,6 +53,21 @@ TILE_VIEW_CORNERS := slow:SS typical:TT fast:FF
 TILE_VIEW_NAMES := $(foreach pair,$(TILE_VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
 TILE_PARASITICS := $(TILE_BUILD)/signoff/parasitics
 
+# The top is laid out against a second set, written as soon as the tile is
+# routed from the flow's own extraction, so that the top's layout does not
+# wait for the tile's sign-off. Sign-off and the hand-off read the set above.
+TILE_LAYOUT_VIEWS := $(TILE_BUILD)/layout-views
+
+.PHONY: tile-layout-views
+tile-layout-views: tile-final
+	mkdir -p $(TILE_LAYOUT_VIEWS)
+	for corner in slow typical fast; do \
+	    $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=7_layout_views_$$corner \
+	        VIEW_CORNER=$$corner VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+	        TILE_VIEWS=$(CURDIR)/$(TILE_LAYOUT_VIEWS) TILE_SDC_FILE=$(CURDIR)/$(TILE_SDC) || exit 1; \
+	done
+	test -s $(TILE_LAYOUT_VIEWS)/wfsa_tile.lef
+
 .PHONY: tile-views
 tile-views: tile-final
 	for pair in $(TILE_VIEW_CORNERS); do test -s $(TILE_PARASITICS)/$${pair#*:}.spef || \
@@ -115,7 +130,7 @@ top-handoff-views:
 	for pair in $(TOP_VIEW_CORNERS); do corner=$${pair%:*}; \
 	    $(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	        VIEW_CORNER=$$corner VIEW_SPEF=$(TOP_BUILD)/signoff/parasitics/$${pair#*:}.spef \
-	        TOP_HANDOFF_VIEWS=$(TOP_HANDOFF_VIEWS) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) || exit 1; \
+	        TOP_HANDOFF_VIEWS=$(TOP_HANDOFF_VIEWS) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
 	done
 	test -s $(TOP_HANDOFF_VIEWS)/wfsa_top.lef
 
@@ -295,11 +310,9 @@ signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-acti
 signoff-tile: tile-final tile-sources
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
 
-# The top is laid out against the tile's views, which come from the tile's
-# sign-off parasitics. The GDS is streamed from the final DEF by its own
-# target.
+# The GDS is streamed from the final DEF by its own target.
 signoff-top: signoff-tile macro-views
-	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory tile-layout-views tile-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/wfsa_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff

@@ -25,6 +25,21 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
+# BARRED BUFFERS
+# The scan enable's repair at placement runs in a hook ahead of the stage's
+# own dont-use list and takes some HB1xp67 buffers. Barring them there moved
+# the placement and the clock tree, and cost port skew and setup, so they
+# are swapped here for BUFx2 of the same threshold voltage, which the
+# detailed placement below legalizes.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB\d+xp\d+_ASAP7_75t_(\w+)$} $master -> flavor]} continue
+    replace_cell [get_cells [list [$inst getName]]] BUFx2_ASAP7_75t_$flavor
+    incr swapped
+}
+puts "barred buffers swapped: $swapped"
+
 repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # SLEW LIMITS
