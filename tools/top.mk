@@ -26,11 +26,11 @@ TOP_SETTINGS := DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LE
                 SYNTH_BLACKBOXES NUM_CORES
 
 # TILE VIEWS
-# The tile's own hand-off views, written from the routed tile with scan, are
+# The tile's layout views, written from the routed tile with scan, are
 # taken once all four are there. Until then the abstract, one timing view a
 # corner and the tile's power come from the placed tile, which is only read.
 TILE_INPUTS = TILE_RESULTS=$(TILE_RESULTS) TILE_SDC=$(CURDIR)/$(TILE_SDC)
-TILE_HANDOFF = $(addprefix $(TILE_VIEWS)/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib)
+TILE_HANDOFF = $(addprefix $(TILE_LAYOUT_VIEWS)/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib)
 
 .PHONY: top-views
 top-views: tile-place
