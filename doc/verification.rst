@@ -106,6 +106,12 @@ Own checks
   reset and on a tile netlist whose credit flop feeds itself.
 * Target checks (``make check-targets``) and the virus-to-workload power
   ratio (``make power-ratio``), each seen to fail on a doctored input.
+  The target checks also count the cells in each level's final netlist
+  that the flows bar (the platform's list and our threshold-voltage rules
+  for flip-flops and latches, less the scan flip-flops and clock gates that
+  are put in on purpose), and fail on one.
+  ``make check-targets-bad`` sees them fail on copies of both netlists
+  with one ``BUFx2`` made an ``HB1xp67``.
 * Flat timing of the routed top with the tile's netlist and parasitics in
   every instance (``make flat-timing``): setup at SS and hold at FF in both
   modes, paths between tile registers and the memories, paths across tile
@@ -118,8 +124,15 @@ Own checks
 * Hand-off view check of the tile (``make check-views-tile``, run by
   ``make handoff-tile``): the same check on 130 arcs of every port group of
   the tile's Liberty against the routed tile with its own sign-off
-  parasitics. The release 1.1 views fail it on 5 arcs at SS and 2 at FF,
-  by up to 6.3 ps (run ``handoff-views-tile``).
+  parasitics. The release 1.1 views, written from the flow's extraction,
+  fail it on 5 arcs at SS and 2 at FF, by up to 6.3 ps (run
+  ``handoff-views-tile``). The views are now written from sign-off's
+  parasitics, and two arcs are listed as explained: the early
+  clock-to-output of ``scan_out[3]``, whose port buffer also drives scan
+  flip-flops inside the tile, so the view's pin capacitance range puts the
+  early arc up to 8 ps ahead of the routed tile. That is on the safe side
+  for hold at the top, and the check still fails such an arc if it lies on
+  the other side.
   ``make check-views-tile-bad`` sees one arc shifted by 20 ps fail.
 * Virus activity (``make virus-activity``) and the IR maps
   (``make ir-maps``) measure and draw. They fail on a missing or unknown
@@ -189,6 +202,25 @@ ratio), both on the layout of release 1.0; release 1.1 gives 282.9 mW and
 Over the same window the ratio's figures agree with sign-off's to 0.2% for
 the top's cells and 0.7% for a tile when both read sign-off's extraction
 (run record Power activity of the power ratio).
+
+Register skew
+-------------
+
+The specification bounds the skew across tiles and top at 100 ps.
+We take it as the spread of the rising ``core_clk`` arrival over the clock
+pins of every flip-flop of the eight tiles and the top, memories and clock
+gates left out, with nominal delays (no OCV derate), since the derate would
+stretch the spread by its own 5%.
+It is measured with the tile's netlist in every tile instance and
+sign-off's extracted parasitics of both levels, at SS and at FF, and the
+larger figure is the one that counts.
+Flat timing (``make flat-timing``, functional mode) measures it, and the
+target checks quote its figures.
+Before release 1.2 the target checks timed the skew in a run of their own
+with the flow's extraction, which gave 75.3 ps at SS where flat timing gave
+82.5 ps on the same layout (release 1.1 build).
+The two runs read different parasitics, the flow's extraction against
+sign-off's, and the first run is gone.
 
 Virus test
 ----------
