@@ -269,6 +269,50 @@ The host raises ``reg_req`` with the other inputs, waits for ``reg_ack``,
 lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
 ``reg_rdata`` is zero after a write.
 
+Access latency
+~~~~~~~~~~~~~~
+
+``reg_ack`` rises on the ``L``-th rising edge of ``reg_clk`` after
+``reg_req`` rises, with
+
+``L = 5 + floor(((2 + S) * Tcore + phase) / Treg)``
+
+where ``Tcore`` and ``Treg`` are the two clock periods, ``phase`` is the
+time from the ``reg_clk`` edge that raises the request level to the next
+``core_clk`` edge (above 0 and below ``Tcore``), and ``S`` is the core's
+service time in ``core_clk`` cycles from accepting the request to raising
+its acknowledge.
+The port registers ``reg_req`` on the first edge and raises the request
+level on the second. The level passes the core's two-stage synchronizer
+in two ``core_clk`` edges, the core accepts it on the next and raises its
+acknowledge ``S`` cycles later. The acknowledge then takes the first
+``reg_clk`` edge after it and one more through its own two-stage
+synchronizer, and ``reg_ack`` rises on the edge after those.
+
+=====================================================  ==========  ==========
+Access                                                 ``S``       ``L`` at
+                                                                   1.0 and
+                                                                   4.0 ns
+=====================================================  ==========  ==========
+``0x100`` to ``0x1FF``                                 1           5
+Descriptor: even write, odd write without its staged   3           6
+word, any access while BIST is busy
+Descriptor: read, odd write that commits a pair        4           6
+Descriptor access that needs its eye's SRAM while a    up to 15    up to 10
+table load of that eye runs                            more
+=====================================================  ==========  ==========
+
+An access therefore takes 5 to 10 ``reg_clk`` cycles from ``reg_req``
+rising to ``reg_ack`` rising, with ``S`` from 1 to 19.
+``reg_ack`` falls on the second ``reg_clk`` edge after ``reg_req`` falls,
+so a host that lowers ``reg_req`` in the cycle in which it sees ``reg_ack``
+completes an access, up to ``reg_ack`` falling, in 7 to 12 cycles.
+The range holds for a request raised after the second ``reg_clk`` edge
+that follows the release of the register reset.
+The reset synchronizer holds the port until that edge, so an earlier
+request takes one or two cycles more.
+A reset during an access voids the bound.
+
 Register map
 ~~~~~~~~~~~~
 

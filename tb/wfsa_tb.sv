@@ -26,13 +26,22 @@ module wfsa_tb;
 
   // CLOCKS AND RESETS
 
-  real  core_period = 1.0;
-  real  reg_period = 4.0;
-  real  reg_phase = 1.37;
-  logic core_clk = 0;
-  logic reg_clk = 0;
-  logic core_rst_n = 1;
-  logic reg_rst_n = 1;
+  // Both clocks are built from whole picoseconds, which every simulator
+  // places alike. With a period of 4.010 ns the reg_clk edges step 10 ps a
+  // cycle through the core period and take every relation to core_clk within
+  // 100 cycles. Each run starts reg_clk 5 ps off the 10 ps grid of the
+  // core_clk edges, and a high time of 2.000 ns keeps its falling edges off
+  // the grid too. No reg_clk edge comes closer than 5 ps to a core_clk edge.
+  real    core_period = 1.0;
+  real    reg_period;
+  longint core_half_ps;
+  longint reg_period_ps = 4010;
+  longint reg_high_ps = 2000;
+  longint reg_start_ps;
+  logic   core_clk = 0;
+  logic   reg_clk = 0;
+  logic   core_rst_n = 1;
+  logic   reg_rst_n = 1;
 
   // PORTS
 
@@ -157,6 +166,26 @@ module wfsa_tb;
   bit            reg_req_seen;
   logic [63:0]   reg_rdata_seen;
 
+  // The register host drives and samples the port this long after each reg_clk
+  // edge, as a register outside would. Acting at the edge itself from a task
+  // races the port's own registers, and simulators settle that race apart.
+  localparam int REG_HOST_DELAY_PS = 100;
+
+  // Register access latency, in reg_clk cycles from reg_req rising to reg_ack rising
+  int            reg_latency_min;
+  int            reg_latency_max;
+  longint        reg_req_rise_ps = -1;
+  longint        reg_req_fall_ps = -1;
+  longint        core_reset_change_ps = 0;
+  longint        reg_reset_change_ps = 0;
+  bit            reg_latency_timed = 0;  // the access now acknowledged met no reset
+  bit            reg_latency_late = 0;   // and started right after a register reset
+  int            reg_accesses_timed = 0;
+  int            reg_accesses_late = 0;
+  int            reg_accesses_reset = 0;
+  int            reg_latency_seen [2] = '{1 << 30, 0};
+  int            reg_access_seen [2] = '{1 << 30, 0};
+
   // Rows that the random span generator uses, and its column range
   int            traffic_rows0 [$];
   int            traffic_rows1 [$];
@@ -167,8 +196,12 @@ module wfsa_tb;
   bit            traffic_blank_only;
   int            traffic_y;
 
+  // One simulator reads $realtime as whole nanoseconds inside the cast, so the
+  // time is taken into a variable first.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic void fail(string reason);
@@ -176,6 +209,38 @@ module wfsa_tb;
       $display("BENCH FAIL %.3f ns: %s", $realtime, reason);
     failed = 1;
     $finish;
+  endfunction
+
+  // CLOCK EDGES
+
+  // Closest approach of the two clocks' edges over a whole run. Each reg_clk
+  // edge keeps its offset from the grid of the greatest common divisor of the
+  // reg_clk period and the core_clk half period, and every core_clk edge lies
+  // on that grid.
+  function automatic void check_clock_edges();
+    longint grid;
+    longint rest;
+    longint offset;
+    longint closest;
+    grid = reg_period_ps;
+    rest = core_half_ps;
+    while (rest != 0) begin
+      offset = grid % rest;
+      grid = rest;
+      rest = offset;
+    end
+    closest = grid;
+    for (int i = 0; i < 2; i++) begin
+      offset = (reg_start_ps + i * reg_high_ps) % grid;
+      if (offset < closest)
+        closest = offset;
+      if (grid - offset < closest)
+        closest = grid - offset;
+    end
+    if (closest == 0)
+      fail("bench: reg_clk edges would meet core_clk edges");
+    $display("reg_clk %.3f ns from %.3f ns, core_clk %.3f ns: edges at least %0d ps apart", reg_period_ps / 1000.0,
+             reg_start_ps / 1000.0, core_half_ps / 500.0, closest);
   endfunction
 
   // CORE PORTS
@@ -378,6 +443,91 @@ module wfsa_tb;
     ack_rise_ps = now_ps();
     if (request_in_core_reset && core_rst_n === 1'b0)
       fail("reg_ack rose during core reset for an access offered in it");
+    check_reg_latency();
+  end
+
+  // REGISTER ACCESS LATENCY
+  // An access is timed when no reset moved between reg_req rising and reg_ack
+  // rising. A request raised between the first and second reg_clk edges after
+  // the register reset's release takes one cycle more, because the reset
+  // synchronizer still holds the port registers at the second edge.
+
+  // Edge lists, since one simulator never runs a block on a level-only event
+  // control whose body does not read the signal.
+  always @(posedge core_rst_n or negedge core_rst_n)
+    core_reset_change_ps = now_ps();
+
+  always @(posedge reg_rst_n or negedge reg_rst_n)
+    reg_reset_change_ps = now_ps();
+
+  always @(posedge reg_req)
+    reg_req_rise_ps = now_ps();
+
+  always @(negedge reg_req)
+    reg_req_fall_ps = now_ps();
+
+  function automatic int reg_cycles(longint span_ps);
+    return int'((span_ps + reg_period_ps / 2) / reg_period_ps);
+  endfunction
+
+  function automatic void check_reg_latency();
+    int latency;
+    int late;
+    reg_latency_timed = reg_req_rise_ps >= 0 && core_rst_n === 1'b1 && reg_rst_n === 1'b1
+                        && core_reset_change_ps < reg_req_rise_ps && reg_reset_change_ps < reg_req_rise_ps;
+    if (!reg_latency_timed) begin
+      reg_accesses_reset++;
+      return;
+    end
+    late = reg_req_rise_ps - reg_reset_change_ps <= reg_period_ps + REG_HOST_DELAY_PS;
+    latency = reg_cycles(ack_rise_ps - reg_req_rise_ps);
+    if (trace)
+      $display("%.3f ns: reg_ack rose %0d reg_clk cycles after reg_req%s", $realtime, latency,
+               late ? ", right after a register reset" : "");
+    if (latency < reg_latency_min + late || latency > reg_latency_max + late)
+      fail($sformatf("reg_ack rose %0d reg_clk cycles after reg_req, outside %0d to %0d%s", latency,
+                     reg_latency_min + late, reg_latency_max + late,
+                     late ? " for a request right after a register reset" : ""));
+    reg_latency_late = late;
+    if (late) begin
+      reg_accesses_late++;
+    end else begin
+      reg_accesses_timed++;
+      if (latency < reg_latency_seen[0])
+        reg_latency_seen[0] = latency;
+      if (latency > reg_latency_seen[1])
+        reg_latency_seen[1] = latency;
+    end
+  endfunction
+
+  // The interface's range. reg_ack rises 5 + floor(((2 + S) * Tcore + phase) / Treg)
+  // reg_clk cycles after reg_req, for 1 to 19 core cycles of service S and a
+  // phase under one core cycle. The plusargs can only narrow it.
+  function automatic void set_reg_latency_range();
+    int narrower;
+    reg_latency_min = 5 + int'(6 * core_half_ps / reg_period_ps);
+    reg_latency_max = 5 + int'((44 * core_half_ps - 1) / reg_period_ps);
+    if ($value$plusargs("reg_latency_min=%d", narrower) && narrower > reg_latency_min)
+      reg_latency_min = narrower;
+    if ($value$plusargs("reg_latency_max=%d", narrower) && narrower < reg_latency_max)
+      reg_latency_max = narrower;
+  endfunction
+
+  // reg_ack falls on the second reg_clk edge that samples reg_req low
+  always @(negedge reg_ack) begin
+    int full;
+    if (reg_latency_timed && reg_rst_n === 1'b1 && reg_reset_change_ps < reg_req_fall_ps
+        && reg_req_fall_ps > reg_req_rise_ps) begin
+      if (reg_cycles(now_ps() - reg_req_fall_ps) != 2)
+        fail($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, expected 2",
+                       reg_cycles(now_ps() - reg_req_fall_ps)));
+      full = reg_cycles(now_ps() - reg_req_rise_ps);
+      if (!reg_latency_late && full < reg_access_seen[0])
+        reg_access_seen[0] = full;
+      if (!reg_latency_late && full > reg_access_seen[1])
+        reg_access_seen[1] = full;
+    end
+    reg_latency_timed = 0;
   end
 
   always @(posedge reg_clk) begin
@@ -403,6 +553,11 @@ module wfsa_tb;
 
   // REGISTER HOST
 
+  task automatic reg_host_step();
+    @(posedge reg_clk);
+    #(REG_HOST_DELAY_PS / 1000.0);
+  endtask
+
   // Four-phase access; completed is 0 when a register reset cut it
   task automatic reg_access(input bit write, input bit [8:0] address, input bit [63:0] wdata,
                             output bit [63:0] rdata, output bit completed);
@@ -410,7 +565,7 @@ module wfsa_tb;
     int resets_at_start;
     completed = 0;
     rdata = '0;
-    @(posedge reg_clk);
+    reg_host_step();
     resets_at_start = reg_resets;
     if (reg_rst_n !== 1'b1)
       return;
@@ -423,7 +578,7 @@ module wfsa_tb;
       model.register_write(address, wdata, now_ps());
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      reg_host_step();
       if (reg_resets != resets_at_start) begin
         reg_req <= 0;
         return;
@@ -444,7 +599,7 @@ module wfsa_tb;
     reg_req <= 0;
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      reg_host_step();
       if (reg_resets != resets_at_start || reg_ack === 1'b0)
         break;
       waited++;
@@ -1609,27 +1764,37 @@ module wfsa_tb;
       test_name = "workload";
     void'($value$plusargs("period_ns=%f", core_period));
 
-    // the register clock phase is never a multiple of 0.5 ns, and some runs let it drift
+    // first reg_clk rising edge of each run, +reg_start_ps to choose another
     case (test_name)
-      "workload":     reg_phase = 1.37;
-      "virus":        reg_phase = 0.61;
-      "bands":        reg_phase = 2.23;
-      "backpressure": reg_phase = 3.11;
-      "desc":         begin reg_phase = 1.79; reg_period = 4.013; end
-      "fill_order":   reg_phase = 0.93;
-      "bist":         reg_phase = 2.57;
-      "bist_stuck":   reg_phase = 3.41;
-      "reset_core":   begin reg_phase = 1.13; reg_period = 3.991; end
-      "reset_reg":    begin reg_phase = 2.89; reg_period = 4.007; end
-      "reset_both":   begin reg_phase = 0.37; reg_period = 3.997; end
-      default:        reg_phase = 3.67;
+      "workload":     reg_start_ps = 1375;
+      "virus":        reg_start_ps = 615;
+      "bands":        reg_start_ps = 2235;
+      "backpressure": reg_start_ps = 3115;
+      "desc":         reg_start_ps = 1795;
+      "fill_order":   reg_start_ps = 935;
+      "bist":         reg_start_ps = 2575;
+      "bist_stuck":   reg_start_ps = 3415;
+      "reset_core":   reg_start_ps = 1135;
+      "reset_reg":    reg_start_ps = 2895;
+      "reset_both":   reg_start_ps = 375;
+      default:        reg_start_ps = 3675;
     endcase
+    void'($value$plusargs("reg_start_ps=%d", reg_start_ps));
+    core_half_ps = longint'(core_period * 500.0);
+    reg_period = reg_period_ps / 1000.0;
+    check_clock_edges();
+    set_reg_latency_range();
 
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever #(core_half_ps / 1000.0) core_clk = ~core_clk;
       begin
-        #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+        #(reg_start_ps / 1000.0);
+        forever begin
+          reg_clk = 1;
+          #(reg_high_ps / 1000.0);
+          reg_clk = 0;
+          #((reg_period_ps - reg_high_ps) / 1000.0);
+        end
       end
     join_none
 
@@ -1653,11 +1818,18 @@ module wfsa_tb;
     wait_cycles(40);
     if (model.spans.size() != 0)
       fail("spans outstanding at the end");
+    if (reg_accesses_timed == 0)
+      fail("bench: no register access was timed");
     if (!failed) begin
       $display("spans %0d, beats %0d, fills %0d, core cycles %0d, span port stalled %0d", spans_accepted, beats_accepted,
                fills_accepted, cycle, span_stalls);
       $display("spans with several tables %0d, of them on a later table %0d, pixels of late words %0d",
                model.multi_table_spans, model.later_table_spans, model.late_word_pixels);
+      $display("register accesses %0d, reg_req to reg_ack %0d to %0d reg_clk cycles (range %0d to %0d), to its fall %0d to %0d",
+               reg_accesses_timed, reg_latency_seen[0], reg_latency_seen[1], reg_latency_min, reg_latency_max,
+               reg_access_seen[0], reg_access_seen[1]);
+      $display("register accesses right after a register reset %0d, with a reset during them %0d", reg_accesses_late,
+               reg_accesses_reset);
       $display("BENCH PASS");
     end
     $finish;
