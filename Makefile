@@ -23,6 +23,7 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/power.mk
+include tools/bench.mk
 
 # TILE LAYOUT
 # Each target asks the flow for one stage's database, and the flow restarts

@@ -54,6 +54,68 @@ Assertions in the tile hold, in every run, the 14 and 15 cycle latencies,
 one word per bank in each fetch, the queue limits, the one empty slot after
 a tagged job, and the bounds of every table word.
 
+Register port
+-------------
+
+The bench builds both clocks from whole picoseconds.
+``reg_clk`` runs at 4.010 ns, within the sign-off command's 1% of the
+specified 4.0 ns, so its edges step 10 ps a cycle through the core period
+and take every relation to ``core_clk`` within 100 cycles (401 ns).
+Each run starts it at its own offset, 5 ps off the 10 ps grid of the
+``core_clk`` edges, which keeps every ``reg_clk`` edge at least 5 ps from a
+``core_clk`` edge.
+The bench prints that distance at the start of a run.
+The register host drives and samples the port 0.1 ns after each ``reg_clk``
+edge, inside the port's 1.6 ns input budget.
+
+Every access that no reset cuts into is checked against the latency of the
+interface specification (section Register port, Access latency), computed
+from the bench's own clock periods: 5 to 10 cycles from ``reg_req`` rising
+to ``reg_ack`` rising, one more for a request right after the register
+reset, and ``reg_ack`` falling two cycles after ``reg_req``.
+Each run prints the range it saw.
+
+Until commit 634a164 the host acted at the ``reg_clk`` edge itself.
+The sign-off command's simulator let the port's registers take the host's
+assignments at that same edge, so a transfer took 9 ``reg_clk`` cycles
+there and 11 in four-state simulation, and the virus window began at
+1,398.5 ns in one and 1,650.5 ns in the other.
+Both now give the same run, with the virus window from 1,395.5 to
+3,208.5 ns.
+
+The sign-off command's bench run
+(``signoff run signoff/wfsa_top.toml --only bench``, the same for
+``wfsa_tile.toml``) and ``make bench-sim`` saw the same ranges in every run,
+on the bench of commit 634a164.
+
+======================  ===============  ==================  ==================
+Run                     Timed accesses   ``reg_req`` to      ``reg_req`` to
+                                         ``reg_ack``         ``reg_ack``
+                                         rising (cycles)     falling (cycles)
+======================  ===============  ==================  ==================
+``test=workload``       31               6                   8
+``test=virus``          31               6                   8
+``test=bands``          63               6                   8
+``test=backpressure``   31               6                   8
+``test=desc``           150, 146         6 to 10             8 to 12
+``test=fill_order``     31               6                   8
+``test=bist``           154              5 to 6              7 to 8
+``test=bist_stuck``     122              5 to 6              7 to 8
+``test=reset_core``     61               5 to 6              7 to 8
+``test=reset_reg``      80               6                   8
+``test=reset_both``     107              6 to 10             8 to 12
+``test=regs``           131              5 to 6              7 to 8
+======================  ===============  ==================  ==================
+
+The counts of ``test=desc`` (sign-off's run first) differ because the two
+simulators draw other random traffic.
+Accesses raised right after a register reset are checked against one cycle
+more and are not counted here.
+All twelve runs also passed ``make bench-sim`` with the first ``reg_clk``
+edge at each of 41 offsets from 5 to 4,005 ps in steps of 100 ps
+(``BENCH_PERIOD='+period_ns=1.0 +reg_start_ps=N'``), and saw no access
+outside 5 to 10 cycles.
+
 Coverage and mutants
 --------------------
 
@@ -114,6 +176,11 @@ Own checks
   clock-to-output arcs of every port group of the top's Liberty against
   the routed top with sign-off's parasitics, at SS and FF, within 5 ps.
   ``make check-views-bad`` sees it fail on one arc shifted by 20 ps.
+* Register access latency in every bench run, against the interface
+  specification's range (section Register port above). ``make bench-sim``
+  runs the twelve runs in four-state simulation, and
+  ``make bench-latency-bad`` sees the bench fail with the range narrowed to
+  5 to 5 and to 6 to 10 cycles.
 * Virus activity (``make virus-activity``) and the IR maps
   (``make ir-maps``) measure and draw. They fail on a missing or unknown
   net, an unreadable voltage file, or a map whose worst drop lies more
