@@ -125,6 +125,11 @@ Its mutant check passes at both levels.
 At the top 29 of 30 mutants over all modules and 20 of 20 in control logic
 are caught (sign-off's mutant run on the RTL of commit 46309fe), and at the
 tile 28 of 30 and 20 of 20.
+The bench of commit 634a164, with its register latency check, gave the same
+counts and the same three survivors at both levels, and 99.1% of lines at
+both levels
+(``signoff run signoff/wfsa_top.toml --only design,bench,coverage,mutants``
+and the same for ``wfsa_tile.toml``).
 The drain wait of the BIST controller shortened by one cycle survived until
 the bench checked the exact BIST length at the ports (interface
 specification, section Memory BIST); ``test=bist`` and ``test=bist_stuck``
