@@ -68,11 +68,10 @@ proc strap_state {net x bottom top row_left row_right} {
     return [expr {$free ? 0 : -1}]
 }
 
-# VSS starts 0.48 um further in than VDD, clear of it.
-set added 0
-set skipped 0
-foreach net_name {VDD VSS} inset {0.3 0.78} {
-    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+# Row ends that need a strap, as {net end left right bottom top}: both ends
+# of every short row in a bank band.
+set row_ends {}
+foreach net_name {VDD VSS} {
     dict for {span rails} [set spans_$net_name] {
         lassign $span left right
         if {$right - $left > $longest} continue
@@ -82,35 +81,77 @@ foreach net_name {VDD VSS} inset {0.3 0.78} {
             if {![llength $inside]} continue
             set bottom [expr {[tcl::mathfunc::min {*}[lmap rail $inside { lindex $rail 0 }]] - $overhang}]
             set top [expr {[tcl::mathfunc::max {*}[lmap rail $inside { lindex $rail 1 }]] + $overhang}]
-            foreach end {west east} {
-                # The first track at the inset, then inwards.
-                if {$end eq "west"} {
-                    set x [expr {$left + [ord::microns_to_dbu $inset]}]
-                    set track [expr {int(ceil(double($x - $track_origin) / $track_pitch))}]
-                    set step 1
-                } else {
-                    set x [expr {$right - [ord::microns_to_dbu $inset]}]
-                    set track [expr {int(floor(double($x - $track_origin) / $track_pitch))}]
-                    set step -1
-                }
-                set state -1
-                for {set moved 0} {$moved * $track_pitch <= $near} {incr moved} {
-                    set x [expr {$track_origin + ($track + $step * $moved) * $track_pitch}]
-                    set state [strap_state $net_name $x $bottom $top $left $right]
-                    if {$state >= 0} break
-                }
-                if {$state == 1} continue
-                if {$state == -1} { incr skipped; continue }
-                set x_min [expr {$x - $width / 2}]
-                set x_max [expr {$x + $width / 2}]
-                odb::dbSBox_create $wire $m5 $x_min $bottom $x_max $top STRIPE
-                lappend shapes [list $net_name $x_min $x_max $bottom $top]
-                incr added
+            foreach end {west east} { lappend row_ends [list $net_name $end $left $right $bottom $top] }
+        }
+    }
+}
+
+# ROW ENDS BESIDE THE DESCRIPTOR SRAMS
+# The core grid's straps stop short of each descriptor SRAM, so the rows
+# that end at its halo can meet their last strap of one rail 4 um before
+# the end, where the fill stage's repeaters sit. Those ends get straps too.
+set sram_gap [ord::microns_to_dbu 3.0]      ;# from a row's end to the SRAM's edge
+set sram_ends 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    set box [$inst getBBox]
+    set low [expr {[$box yMin] - $halo}]
+    set high [expr {[$box yMax] + $halo}]
+    foreach net_name {VDD VSS} {
+        dict for {span rails} [set spans_$net_name] {
+            lassign $span left right
+            set ends {}
+            if {$right <= [$box xMin] && [$box xMin] - $right <= $sram_gap} { lappend ends east }
+            if {$left >= [$box xMax] && $left - [$box xMax] <= $sram_gap} { lappend ends west }
+            if {![llength $ends]} continue
+            set inside [lmap rail $rails { expr {[lindex $rail 0] >= $low && [lindex $rail 1] <= $high ? $rail : [continue]} }]
+            if {![llength $inside]} continue
+            set bottom [expr {[tcl::mathfunc::min {*}[lmap rail $inside { lindex $rail 0 }]] - $overhang}]
+            set top [expr {[tcl::mathfunc::max {*}[lmap rail $inside { lindex $rail 1 }]] + $overhang}]
+            foreach end $ends {
+                lappend row_ends [list $net_name $end $left $right $bottom $top]
+                incr sram_ends
             }
         }
     }
 }
-puts "bank band row ends: $added M5 straps added, $skipped row ends without a free track"
+puts "row ends to strap: [llength $row_ends], of them beside descriptor SRAMs $sram_ends"
+
+# VSS starts 0.48 um further in than VDD, clear of it.
+set added 0
+set skipped 0
+set insets {VDD 0.3 VSS 0.78}
+set wires [dict create]
+foreach net_name {VDD VSS} { dict set wires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED] }
+foreach row_end $row_ends {
+    lassign $row_end net_name end left right bottom top
+    set inset [dict get $insets $net_name]
+
+    # The first track at the inset, then inwards.
+    if {$end eq "west"} {
+        set x [expr {$left + [ord::microns_to_dbu $inset]}]
+        set track [expr {int(ceil(double($x - $track_origin) / $track_pitch))}]
+        set step 1
+    } else {
+        set x [expr {$right - [ord::microns_to_dbu $inset]}]
+        set track [expr {int(floor(double($x - $track_origin) / $track_pitch))}]
+        set step -1
+    }
+    set state -1
+    for {set moved 0} {$moved * $track_pitch <= $near} {incr moved} {
+        set x [expr {$track_origin + ($track + $step * $moved) * $track_pitch}]
+        set state [strap_state $net_name $x $bottom $top $left $right]
+        if {$state >= 0} break
+    }
+    if {$state == 1} continue
+    if {$state == -1} { incr skipped; continue }
+    set x_min [expr {$x - $width / 2}]
+    set x_max [expr {$x + $width / 2}]
+    odb::dbSBox_create [dict get $wires $net_name] $m5 $x_min $bottom $x_max $top STRIPE
+    lappend shapes [list $net_name $x_min $x_max $bottom $top]
+    incr added
+}
+puts "row ends: $added M5 straps added, $skipped row ends without a free track"
 
 # Vias from the rails to the new straps and from the straps to M6.
 pdngen -reset
