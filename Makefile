@@ -59,8 +59,15 @@ TILE_PARASITICS := $(TILE_BUILD)/signoff/parasitics
 # wait for the tile's sign-off. Sign-off and the hand-off read the set above.
 TILE_LAYOUT_VIEWS := $(TILE_BUILD)/layout-views
 
+# Neither set asks for the routed tile again: once the tile's sign-off has
+# judged its GDS, another call of the flow can stream it anew, and the top's
+# sign-off then finds a tile GDS that no tile run has judged.
+TILE_ROUTED = test -s $(TILE_RESULTS)/6_final.odb && test -s $(TILE_RESULTS)/6_final.spef || \
+              { echo "no routed tile in $(TILE_RESULTS): run make tile-final first"; exit 1; }
+
 .PHONY: tile-layout-views
-tile-layout-views: tile-final
+tile-layout-views:
+	$(TILE_ROUTED)
 	mkdir -p $(TILE_LAYOUT_VIEWS)
 	for corner in slow typical fast; do \
 	    $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=7_layout_views_$$corner \
@@ -70,7 +77,8 @@ tile-layout-views: tile-final
 	test -s $(TILE_LAYOUT_VIEWS)/wfsa_tile.lef
 
 .PHONY: tile-views
-tile-views: tile-final
+tile-views:
+	$(TILE_ROUTED)
 	for pair in $(TILE_VIEW_CORNERS); do test -s $(TILE_PARASITICS)/$${pair#*:}.spef || \
 	    { echo "missing $(TILE_PARASITICS)/$${pair#*:}.spef: run make signoff-tile first"; exit 1; }; done
 	mkdir -p $(TILE_VIEWS)
@@ -308,12 +316,12 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top flat-timing check-targets \
          handoff
 
-signoff-tile: tile-final tile-sources
+signoff-tile: tile-final tile-sources tile-layout-views
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
 
 # The GDS is streamed from the final DEF by its own target.
 signoff-top: signoff-tile macro-views
-	$(MAKE) --no-print-directory tile-layout-views tile-views
+	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/wfsa_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
