@@ -282,6 +282,27 @@ ir-spots-bad:
 	python3 scripts/ir_spots.py $(IR_SPOTS_TABLE) $(IR_MAPS_BUILD)/spots-bad/none > $(IR_MAPS_BUILD)/spots-bad/missing.txt; test $$? -eq 1
 	grep -E '^ir spots: FAIL: .*VDD\.log: missing' $(IR_MAPS_BUILD)/spots-bad/missing.txt
 
+# MUTANT PROOFS
+# Each surviving mutant of sign-off's mutant check against the RTL, in a miter
+# of its unit. An undecided or failed proof fails the target. The bad inputs
+# are changes that do reach a port, and each proof must fail on its own.
+MUTANT_PROOFS := issue_frac issue_address mbist_out_en
+MUTANT_BUILD := build/mutant-proofs
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	mkdir -p $(MUTANT_BUILD)
+	python3 scripts/mutant_proof.py $(MUTANT_PROOFS) --build $(MUTANT_BUILD) | tee $(MUTANT_BUILD)/result.txt
+
+mutant-proofs-bad:
+	mkdir -p $(MUTANT_BUILD)
+	for name in $(MUTANT_PROOFS); do \
+	    python3 scripts/mutant_proof.py $$name --bad --build $(MUTANT_BUILD) > $(MUTANT_BUILD)/$$name-bad.txt; \
+	    test $$? -eq 1 || exit 1; \
+	    cat $(MUTANT_BUILD)/$$name-bad.txt; \
+	    grep -E "^mutant proof: $$name \(bad\): .*, disproved," $(MUTANT_BUILD)/$$name-bad.txt || exit 1; \
+	done
+
 # TOP
 # The top's synthesis comes from its own make include.
 TOP_SYNTH_NETLIST ?= $(TOP_SYNTH)/wfsa_top.v
