@@ -67,32 +67,89 @@ The drain wait of the BIST controller shortened by one cycle survived until
 the bench checked the exact BIST length at the ports (interface
 specification, section Memory BIST); ``test=bist`` and ``test=bist_stuck``
 now catch it.
-Three survivors remain, and each changes nothing that the interface
-document defines at the top's ports.
-We compared the first at every top and tile output over all twelve runs,
-cycle by cycle, and the others by reasoning only.
+Three survivors remain.
+No rule of the interface document makes any of them visible at a port, so
+the bench has no check that could catch them.
+The interface leaves ``bank_raddr`` free while ``bank_ren`` is low, and it
+does not say whether a tile reads its banks for a pair that needs no texel,
+or how long ``bist_en`` stays high once the last BIST read has been made.
+Instead each survivor is proved to change no output of the unit around it
+(``make mutant-proofs`` on commit bd82cd1, run on 2026-12-26, all three
+proved in 7 minutes).
 
-=====================================  ========================================
-Survivor                               Why no port shows it
-=====================================  ========================================
-``wfsa_mbist``: the ``FINISH`` wait    The tiles' ``bist_en`` falls 15 cycles
-always ends (``out_en``)               early. In those cycles ``bist_rd`` is
-                                       low and no tile holds a job, since
-                                       ``span_ready`` stays low while BIST is
-                                       busy, so ``bank_ren`` stays low and the
-                                       gated ``bank_raddr`` register does not
-                                       load. Every top and tile output matched
-                                       the original in all twelve runs.
-``wfsa_tile_issue``: row fraction      With no lane reading, every texel
-0x80 instead of 0 for a pair without   difference is zero, so the fraction
-a read                                 multiplies zero. It exists to keep
-                                       unknown values out of four-state
-                                       simulation.
-``wfsa_tile_issue``: address clock     The address register also loads for a
-enable widened                         pair that reads nothing. The buffers
-                                       ignore the address while ``bank_ren``
-                                       is low.
-=====================================  ========================================
+=========================================  ==============================  ==============================
+Survivor (sign-off's mutant list)          Unit and environment            Result
+=========================================  ==============================  ==============================
+Tile mutant 18, ``wfsa_tile_issue``: row   The tile, from any start        Proved, every tile output
+fraction 0x80 instead of 0 for a pair      state                           equal
+that reads no texel
+Tile mutant 23, ``wfsa_tile_issue``: the   The tile and the read ports of  Proved, every tile output but
+address register's clock enable widened.   its four buffers, from a reset  ``bank_ren`` and
+The same change raises ``bank_ren`` for    state, with the two BIST rules  ``bank_raddr`` equal
+such a pair, so the buffers are read.      below
+Top mutant 27, ``wfsa_mbist``: the         The BIST controller and a tile  Proved, every controller
+``FINISH`` wait always ends for            on its first tile port, from a  output but ``tile_en`` and
+``out_en``, so the tiles' ``bist_en``      reset state, with the two BIST  every tile output equal
+falls 15 cycles early                      rules below
+=========================================  ==============================  ==============================
+
+The script (``scripts/mutant_proof.py``) writes each mutant into a copy of
+its RTL file under ``build/``, with the change that sign-off's list gives.
+For mutant 27 the condition is at 1 for the ``out_en`` register alone, as
+the list says, and the other registers keep the original condition.
+Yosys reads the original and the mutated unit, the clock gates become clock
+enables, and every register steps on one clock.
+A register and its counterpart share a free start value, so both copies start
+in one state that is otherwise free.
+The wrappers in ``formal/`` hold ``scan_en`` low, as the interface does in
+functional operation.
+Besides the outputs they assert lemmas on the stages between the change and
+the outputs, for example that a row fraction differs only in a stage whose
+texel picks are zero.
+ABC proves all assertions at once by signal correspondence with induction
+(``scorr -c -o``), then ``dprove`` confirms.
+Only ABC's status 1 passes, and an undecided proof, a time-out or a failed
+step fails the target.
+
+The proofs of mutants 23 and 27 start with the tile's reset asserted (and
+the controller's, for mutant 27), and they need two rules that follow
+from the interface.
+
+* No job is dealt while ``bist_en`` is high.
+  ``span_ready`` stays low until BIST ends (section Memory BIST), a span
+  reaches the tile's pins four cycles after it is accepted at the earliest,
+  and ``bist_en`` falls one cycle after BIST ends.
+* ``bist_en`` rises only when the tile holds no job (section Tile interface,
+  BIST).
+  The proof takes this as an empty input queue, port register and pipeline
+  up to the issue stage, which is what the order table states (BIST runs once
+  the tiles are empty).
+
+In the proof of mutant 23 each buffer read port is given one word a cycle,
+which both copies load when they read.
+That is exact where both copies read one address and free where the mutant
+reads alone.
+A cycle where the copies read different addresses would first fail the
+lemma that every read of the original is made by the mutant at the same
+address.
+In the proof of mutant 27 one tile stands for all eight, since the
+controller drives the same values on every tile port and the tiles are of
+one design.
+
+Without either rule the proof of mutant 23 fails its lemma that the tile
+holds no job while ``bist_en_q`` is high (each tried once, not kept).
+By reasoning only, not by a run, the mutant could then be seen at a port.
+A tile that still held a job past its queue when ``bist_en`` rose would skip
+that job's read and use the last read data, which the mutant's extra reads
+change.
+
+``make mutant-proofs-bad`` (same commit and date) sees each proof fail on a
+change that does reach a port: the fraction inverted in bit 7 for pairs that
+read, the read enable taken from lane 0 alone, and ``out_en`` never set.
+ABC finds counterexamples, the first at steps 1, 10 and 6, each on a lemma
+ahead of the outputs.
+In our own Verilator build of the bench (seed 1), the same three copies fail
+11, 10 and 1 of the 12 runs, while the three mutated copies pass all 12.
 
 Own checks
 ----------
@@ -114,6 +171,8 @@ Own checks
   clock-to-output arcs of every port group of the top's Liberty against
   the routed top with sign-off's parasitics, at SS and FF, within 5 ps.
   ``make check-views-bad`` sees it fail on one arc shifted by 20 ps.
+* Mutant proofs (``make mutant-proofs``), seen to fail on three changes
+  that reach a port (``make mutant-proofs-bad``).
 * Virus activity (``make virus-activity``) and the IR maps
   (``make ir-maps``) measure and draw. They fail on a missing or unknown
   net, an unreadable voltage file, or a map whose worst drop lies more
