@@ -12,10 +12,11 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
-``release-1.1`` is the release run of ``make signoff`` with its whole
-sign-off of both levels (run record Release 1.1). ``release-1.0`` is the
-release before it (run record Release 1.0), whose placement, pins, scan
-chains and clock trees are the same, and ``handoff-views`` is the first
+``release-1.2`` is the release run of ``make signoff`` with its whole
+sign-off of both levels (run record Release 1.2). ``release-1.1`` and
+``release-1.0`` are the releases before it (run records Release 1.1 and
+Release 1.0), whose placement, pins, scan chains and clock trees are the
+same, and ``handoff-views`` is the first
 check of the timing views, on the layout before that, whose clock trees
 are the same too.
 Power and drop are taken over the steady part of the virus traffic.
@@ -36,8 +37,8 @@ Liberty     one view a corner (SS, TT, FF), each written in a session with
             that corner alone, from the functional constraints without the
             driving cell
 Netlist     the routed netlist of each level
-SPEF        the top's parasitics from its sign-off extraction, one file a
-            corner (the three hold the same extraction), and the tile's
+SPEF        each level's parasitics from its sign-off extraction, one file a
+            corner, the ones its Liberty views were written from
 SDC         ``func`` and ``shift`` constraints of each level
 ==========  ==================================================================
 
@@ -170,17 +171,17 @@ and IR).
 ====================================  ======================  =====================
 Power at FF                           Block                   Memories and tiles
 ====================================  ======================  =====================
-virus (bench ``test=virus``)          282.9 mW                180.4 mW
+virus (bench ``test=virus``)          293.9 mW                191.4 mW
 workload (bench ``test=workload``)    about 187 mW            about 145 mW
 ====================================  ======================  =====================
 
 The virus row is sign-off's power over the steady window (run
-``release-1.1``): the top's own cells 102.5 mW, each tile 12.15 mW, the
-memories 82 mW at the specification's estimates and 1.2 mW on their
+``release-1.2``): the top's own cells 102.5 mW, each tile 13.39 mW, the
+memories 82 mW at the specification's estimates and 2.3 mW on their
 outputs.
 Sign-off measures no workload power. The workload row adds the power
 ratio's cell power over its window (41.2 mW at the top, 63.5 mW in the
-tiles, run ``release-1.1``) to the same 82 mW of memories.
+tiles, run ``release-1.2``) to the same 82 mW of memories.
 
 Clocks
 ------
@@ -208,8 +209,8 @@ and 100.8 to 118.4 ps at FF behind its clock pin (its views at a 40 ps
 slew).
 The memories' clock pins hang on the register tree ahead of the register
 leaves on purpose (implementation plan, section Clock tree).
-Register skew across tiles and top is 82.5 ps at SS and 54.2 ps at FF
-(run ``release-1.1``, flat timing), against a limit of 100 ps.
+Register skew across tiles and top is 85.9 ps at SS and 54.2 ps at FF
+(run ``release-1.2``, flat timing), against a limit of 100 ps.
 
 Resets
 ------
@@ -316,10 +317,16 @@ Run ``handoff-views`` showed how they must be read:
 ``make check-views`` times 142 sampled arcs from every port group at SS
 and FF, in the views and in the routed block with sign-off's parasitics,
 and fails where they differ by more than 5 ps.
-The current views fail it, because they were written from the flow's own
-extraction while the hand-off's SPEF is sign-off's.
-Written from sign-off's parasitics in a trial, they passed within 1.2 ps
-at SS and 0.7 ps at FF.
+The views of both levels are written from sign-off's parasitics, which
+ship with them, and pass it in run ``release-1.2``: the top's 142 arcs
+within 5 ps at both corners, the tile's 130 at FF and 128 at SS
+(``make check-views-tile``).
+The other two are the tile's early clock-to-output arcs of
+``scan_out[3]``, up to 7.9 ps earlier in the view than in the routed tile,
+on the safe side for hold, because that port's buffer also drives scan
+flip-flops inside the tile.
+The table below is from run ``handoff-views``, on views written from the
+flow's own extraction before that.
 
 .. list-table::
    :header-rows: 1
@@ -410,18 +417,17 @@ Known limits
      - Run
    * - Timing views against the routed top with sign-off's parasitics
      - within 5.0 ps on 142 sampled arcs at SS and at FF
-     - ``release-1.1``
+     - ``release-1.2``
    * - Hold slack at FF
-     - +8.5 ps at the top and flat
-     - ``release-1.1``
+     - +8.6 ps at the top and flat
+     - ``release-1.2``
    * - Register skew across tiles and top
-     - 82.5 ps at SS, limit 100 ps
-     - ``release-1.1``
+     - 85.9 ps at SS, limit 100 ps
+     - ``release-1.2``
    * - Static IR drop at the top
-     - 1.181% against 1.8%, at repeater clusters along the south die
-       edge, 35 to 45 um from a feed point; the bank band hot spots of
-       release 1.0 are cleared
-     - ``release-1.1``
+     - 1.179% against 1.8%, at repeater clusters along the south and north
+       die edges, 35 to 45 um from a feed point
+     - ``release-1.2``
    * - Memory timing
      - typical views only, 10% derate at every corner
      - -
@@ -430,10 +436,8 @@ Known limits
      - -
    * - DRC
      - 231 of 1,152 windows drawn, no marker
-     - ``release-1.1``
+     - ``release-1.2``
    * - The tile's views against its sign-off parasitics
-     - not compared
-     - -
-
-The tile's views are written from the tile flow's own extraction, as the
-top's are, so they may show the same kind of difference.
+     - within 5.0 ps on 128 of 130 arcs at SS and all 130 at FF; the early
+       arcs of ``scan_out[3]`` up to 7.9 ps early, on the safe side
+     - ``release-1.2``

@@ -1,6 +1,57 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 signs off static IR on the power virus that the specification
+describes and mends the bench before it is locked.
+Same RTL (frozen at commit 46309fe), same tile layout, and the same top
+placement, pins, scan chains and clock trees as release 1.1.
+Its design, flow and scripts are those of commit 473427a, on which one call
+of ``make signoff`` rebuilt and signed off both levels (run record
+Release 1.2), and ``signoff run --release`` passed both levels with the
+figures of commit 723858d.
+
+Changes:
+
+* The virus run keeps every lane of every tile blending on every pixel
+  over random texels, at the most the block allows: 0.5 pairs a tile and
+  cycle, 32 buffer reads a cycle with read data toggling at 0.499, fills
+  and the composition bus inverting every cycle. Its cell power is 2.020
+  times the workload's.
+* Static IR at both levels on its steady window: tile 0.185% (0.6%), top
+  1.179% (1.8%), together 1.705% at 1.25 times virus power (3%).
+* M5 straps at the row ends beside the descriptor SRAMs clear the two VSS
+  spots there (7.60 and 7.03 mV to 3.5 and 3.4 mV).
+* No barred cell in either level: the routed ECO swaps the scan enable's
+  ``HB1xp67`` buffers for ``BUFx2``, and the target checks count barred
+  cells.
+* The bench's register clock runs at 4.010 ns with a phase that sweeps
+  ``core_clk``; every access is checked against the interface's 5 to 10
+  ``reg_clk`` cycles.
+* The tile's Liberty views are written from its sign-off parasitics, which
+  ship with them, and are checked against them.
+* The three surviving mutants are proved to change no output of their
+  units (``make mutant-proofs``).
+* The register skew is measured once, by flat timing (85.9 ps at SS).
+
+=====================================  ================  ==================
+Figure                                 ``wfsa_tile``     ``wfsa_top``
+=====================================  ================  ==================
+Sign-off                               SIGNOFF PASS      SIGNOFF PASS
+Setup at SS, func                      +0.041 ns         +0.098 ns
+Hold at FF                             +0.014 ns         +0.0086 ns
+Static IR drop at virus power, FF      0.185% (0.6%)     1.179% (1.8%)
+Virus power over the steady window     13.39 mW          293.9 mW
+=====================================  ================  ==================
+
+Flat timing gives setup +40.4 ps and hold +8.6 ps.
+Open items are listed in the README and the run record; the worst drop
+sits at repeater clusters along the south and north die edges, which were
+not worked.
+Rebuilding is as for release 1.0.
+
 Release 1.1
 -----------
 

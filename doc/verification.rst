@@ -492,6 +492,9 @@ virus-activity THREADS=4`` on commit 726945c, with the final layouts of
 release 1.1.
 The earlier virus's figures are from the release 1.1 build's activity,
 read by the same script.
+The release run of ``make signoff`` (run record Release 1.2) gave the same
+figures on its own final netlists, but for ``pix_data`` toggling at 0.249
+and a cell power of 211.5 mW against the workload's 104.7 mW (2.020).
 
 ====================================================  ========  =======  ========
 Figure                                                Derived   Virus    Earlier

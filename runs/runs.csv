@@ -24,3 +24,9 @@ top-row-ends-pre-grt-82,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0831,
 top-row-ends-pre-grt-96,2026-12-25,wfsa_top,whole sign-off (trial clone),0.0927,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"kept: SIGNOFF PASS wfsa_top (30); IR 9.09 mV VDD / 7.91 mV VSS; repeated by release-1.1"
 release-1.1,2026-12-25,"wfsa_tile, wfsa_top",make signoff from a clean clone of 5b26df6 (one call),0.093,0.000,0.0085,"6,633 tracks",0,9528.1,66296,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.181% top, 0.175% tile, combined 1.695% at 1.25 x; ten release-1.0 hot spots 4.5 to 6.5 mV; power ratio 1.912; flat setup +0.040 hold +0.0085 skew 82.5 ps"
 handoff-views-tile,2026-12-26,wfsa_tile,timing views against routed timing (make check-views-tile at 23bf815),,,,,,,,"release 1.1 views fail: 5 of 130 arcs at SS and 2 at FF, largest 6.3 ps (pair_pop setup); the flow's extraction in the views, and a 2.9 fF low early load on scan_out[3], whose buffer drives 25 inner loads; check-views unchanged"
+top-barred-placement,2026-12-26,wfsa_top,"sign-off slack, electrical, clocks (trial clone)",0.0645,0.000,0.0072,,,,69989,"not kept: barred list before the scan enable's repair moved placement and tree; port skew 57.4 ps against 50 at SS; 6,191 hold buffers at global route"
+top-barred-port-clocks,2026-12-26,wfsa_top,"sign-off slack, electrical, clocks (trial clone)",0.0320,0.000,0.0074,,,,71507,"not kept: as above with late port-register clock branches raised; port skew 32.4 ps; setup lost 60 ps on comp_in inputs"
+top-barred-new-tile-views,2026-12-26,wfsa_top,"sign-off slack (trial clone)",-0.0043,,,,,,73511,"not kept: as above with tile views from sign-off parasitics; comp_in[198] into u_comp.south_stage misses by 4.3 ps behind 11 hold buffers"
+top-eco-swap,2026-12-26,wfsa_top,whole sign-off (trial clone),0.0926,0.000,0.0085,"6,633 tracks",0,9528.6,66296,"kept: release 1.1 placement, 28 barred buffers swapped in the routed ECO; new virus: IR 9.09 / 7.91 mV, descriptor SRAM VSS spots 7.60 and 7.03 mV"
+top-descriptor-row-ends,2026-12-26,wfsa_top,whole sign-off (trial clone),0.0981,0.000,0.0086,"7,148 tracks",0,9533.6,66520,"kept: 4 M5 straps at row ends beside the descriptor SRAMs; spots to 3.51 and 3.35 mV; IR 9.08 / 7.84 mV"
+release-1.2,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of 473427a (one call),0.098,0.000,0.0086,"7,148 tracks",0,9533.6,66520,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.179% top, 0.185% tile, combined 1.705% at 1.25 x; power ratio 2.020; flat setup +0.040 hold +0.0086 skew 85.9 ps; 0 barred cells"
