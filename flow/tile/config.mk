@@ -63,6 +63,7 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC_FILE = $(SDC_FILE)
+export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/scan/order.tcl
 
 # TIMING REPAIR
 # Hold inside a tile reads a few picoseconds worse in flat timing at the top
@@ -81,4 +82,5 @@ export MAX_CLK_ROUTING_LAYER = M6
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_1_floorplan.odb: $(TILE_FLOW_DIR)/config.mk $(PROJECT_DIR)/flow/scan/swap.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan/stitch.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_4_place_resized.odb: $(TILE_FLOW_DIR)/scan_ports.tcl
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TILE_FLOW_DIR)/cts.tcl $(TILE_FLOW_DIR)/post_cts.tcl
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TILE_FLOW_DIR)/cts.tcl $(TILE_FLOW_DIR)/post_cts.tcl \
+    $(PROJECT_DIR)/flow/scan/order.tcl

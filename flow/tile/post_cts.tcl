@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# SCAN ORDER BY CLOCK NET
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -160,6 +160,10 @@ foreach corner {slow fast} {
               $corner [lindex $leads 0] [lindex $leads end] [lindex $leads [expr {[llength $leads] / 2}]] [llength $leads] $mean]
 }
 
+# SCAN ORDER BY CLOCK NET
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+
 # SHIFT PATHS
 # The functional constraints hold scan_en low. The scan flop's SI hold check
 # has no condition, so chain hops stay timed, but scan_en's own paths do not.
