@@ -207,6 +207,36 @@ the top.
   A wire of about 100 ps, a setup of 50 ps with derate, 30 ps of uncertainty
   and the skew give 0.3 ns, so the output budget is 0.35 ns.
 
+The input minimums protect hold at FF, where the tile's registers may clock
+later than the driver.
+We allow the tile's register mean to run up to 15 ps after a driving
+register's clock, and a buffer's read clock up to 100 ps ahead of that mean.
+Another 10 ps covers the 5% derate on the top's tree below the last buffer
+that both clock paths share, less the derate the tile already applies to its
+own tree.
+The tile's analysis adds up to 3 ps for its modelled driver.
+
+* Registered inputs and ``scan_in`` come from an SDFHx1 whose clock-to-output
+  at FF with the early derate is about 28 ps.
+  The skew and derate take 25 ps of it, so their minimum stays 0.
+* ``bank_rdata`` leaves the buffer 196 ps after its clock, which is its
+  218 ps access time with the 10% early derate.
+  Less 110 ps and the driver, 83 ps remain, so the minimum is 80 ps in both
+  modes.
+* ``scan_en`` is held constant in each mode and keeps 0.
+
+The tree step aims the buffers' clock pins 50 ps ahead of the register mean,
+but the aim is not held, so the budget uses the wider figure.
+Flat timing at FF, which ``make signoff`` runs, times every path across a tile
+edge with the real clocks and judges its hold, so a layout whose clocks leave
+these allowances is caught there.
+Flat timing of the release 1.2 layouts at FF (``scripts/hold_margin.tcl``)
+found the buffer clock pins 19 to 105 ps ahead of the top's register mean and
+at most 86 ps ahead of the capturing tile's.
+A tile's mean ran at most 14 ps after a driving register's clock.
+In the tile's own terms the registered inputs arrived at least 30 ps and the
+read data at least 122 ps after the mean.
+
 Floorplan
 ---------
 

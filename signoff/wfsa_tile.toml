@@ -16,12 +16,18 @@ name = "shift"
 sdc = ["flow/constraints/wfsa_tile_shift.sdc"]
 
 # PORT BUDGETS
-# Read data come from a buffer's output pins, so they have 0.45 ns. The other
+# Read data come from a buffer's output pins, so they have 0.45 ns, and the
+# buffer's access time keeps them at least 80 ps late in both modes. The other
 # ports are registered at the top as well as in the tile.
 [[timing.port]]
 name = ["bank_rdata"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.08, 0.45]
+
+[[timing.port]]
+name = ["bank_rdata"]
+modes = ["shift"]
+input_pct = [0.8, 40]
 
 [[timing.port]]
 name = ["tile_rst_n", "job_valid", "job_data", "job_credit", "rgn_valid", "rgn_addr", "rgn_data",

@@ -27,8 +27,11 @@ set_input_delay {*}$outside -min 0 $top_inputs
 
 # The read data come straight from a tile buffer's output pins, which have
 # their own access time, so they get a wider budget than the registered inputs.
+# Their minimum is the buffer's early access time (196 ps), less 100 ps for its
+# clock running ahead of the tile's registers, 10 ps of derate on the top's tree
+# and the driver modelled here.
 set_input_delay {*}$outside -max 450 [get_ports {bank_rdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {bank_rdata[*]}]
+set_input_delay {*}$outside -min 80 [get_ports {bank_rdata[*]}]
 
 set top_outputs [get_ports {job_credit bank_ren[*] bank_raddr[*] pair_valid pair_data[*] bist_fail[*]}]
 set_output_delay {*}$outside -max 350 $top_outputs

@@ -23,5 +23,10 @@ set outside [at_mean_arrival core_clk]
 
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# The read data keep their functional minimum, since their hold checks do not
+# depend on the mode.
+set_input_delay {*}$outside -min 80 [get_ports {bank_rdata[*]}]
+
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
