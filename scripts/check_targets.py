@@ -21,6 +21,7 @@ LIMITS = {
     "ir_power_scale": 1.25,
     "skew_ps": 100.0,
     "barred_cells": 0,
+    "hold_buffers": 23800,
 }
 
 
@@ -297,6 +298,38 @@ def barred_cells(args, limits, netlist, level):
     return measured, total <= limits["barred_cells"]
 
 
+# HOLD BUFFERS
+# Counted in both final databases, with the tile's count once for every
+# tile instance in the top.
+def hold_level(path, level):
+    what = f"{level} layout figures"
+    figures = read_figures(path, what)
+    database = short(figure(figures, "database", what))
+    if database != "6_final.odb":
+        raise Unmeasured(f"not measured: {what} are of {database}, not of 6_final.odb")
+    buffers = int(number(figures, "hold_buffers", what))
+    if buffers == 0:
+        raise Unmeasured(f"no buffer named {figure(figures, 'hold_names', what)} in the {level}'s {database}")
+    others = int(number(figures, "hold_other_instances", what))
+    return figures, buffers, others, figure(figures, "hold_other_cells", what).split()
+
+
+def hold_buffers(args, limits):
+    _, tile, tile_others, tile_cells = hold_level(args.tile_figures, "tile")
+    top_figures, top, top_others, top_cells = hold_level(args.top_figures, "top")
+    if "tiles" not in top_figures:
+        raise Unmeasured("top layout figures count no wfsa_tile instance")
+    tiles = int(number(top_figures, "tiles", "top layout figures"))
+    total = top + tiles * tile
+    measured = f"{total} ({top} top + {tiles} x {tile} tile)"
+    if tile_others or top_others:
+        cells = sorted(set(tile_cells + top_cells))
+        shown = " ".join(cells[:3]) + (f" and {len(cells) - 3} more cells" if len(cells) > 3 else "")
+        measured += f", not buffers: {tile_others} tile, {top_others} top ({shown})"
+        return measured, False
+    return measured, total <= limits["hold_buffers"]
+
+
 TARGETS = [
     ("tile_utilization", lambda l: f"{l['utilization_pct']:g} +- {l['utilization_band_pct']:g} %", tile_utilization),
     ("tile_channels", lambda l: f"0 to {l['channel_um']:g} um", tile_channels),
@@ -313,6 +346,7 @@ TARGETS = [
      lambda args, limits: barred_cells(args, limits, args.tile_netlist, "tile")),
     ("barred_top", lambda l: f"at most {l['barred_cells']:g} cells",
      lambda args, limits: barred_cells(args, limits, args.top_netlist, "top")),
+    ("hold_buffers", lambda l: f"at most {l['hold_buffers']:g} on the die", hold_buffers),
 ]
 
 

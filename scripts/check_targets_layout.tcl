@@ -51,6 +51,27 @@ foreach inst [$block getInsts] {
 figure logic_cells $logic_cells
 figure slvt_cells $slvt_cells
 
+# HOLD BUFFERS
+# The timing repair names every hold buffer it adds hold<n>, after the tree,
+# at global route and in the routed ECO alike, so the name finds them all.
+# An instance so named that is not a buffer is listed by its cell.
+set hold_names [expr {[info exists ::env(CHECK_HOLD_NAMES)] ? $::env(CHECK_HOLD_NAMES) : "hold*"}]
+set hold_buffers 0
+set hold_others {}
+foreach inst [$block getInsts] {
+    if {![string match $hold_names [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+        incr hold_buffers
+    } else {
+        lappend hold_others $master
+    }
+}
+figure hold_names $hold_names
+figure hold_buffers $hold_buffers
+figure hold_other_instances [llength $hold_others]
+figure hold_other_cells [lsort -unique $hold_others]
+
 # TILE CHANNELS
 # Tiles whose spans in y overlap form one row. Gaps are measured between
 # neighbours in a row, and the center channel between the two rows.
