@@ -107,8 +107,12 @@ flat-timing-bad:
 
 # BAD INPUTS
 # Every line must fail, and on its figure rather than on a missing file.
-# With no routed top the skew line can only fail as not measured.
+# With no routed top the skew line can only fail as not measured. The
+# doctored databases keep their stage's file name, which the hold buffer
+# line asks for.
 CHECK_BAD := $(CHECKS_BUILD)/bad
+CHECK_BAD_TILE_DATABASE = $(CHECK_BAD)/tile/$(notdir $(CHECK_TILE_DATABASE))
+CHECK_BAD_TOP_DATABASE = $(CHECK_BAD)/top/$(notdir $(CHECK_TOP_DATABASE))
 CHECK_DOCTOR = CHECK_DATABASE=$(1) CHECK_DOCTORED=$(CURDIR)/$(2).odb \
                $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) scripts/check_targets_doctor.tcl > $(2)_doctor.log 2>&1
 
@@ -126,16 +130,23 @@ static_ir .* [0-9.]+ % \(\(.*FAIL$$
 register_skew .*(not measured: no routed top|ps slow).*FAIL$$
 barred_tile .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 barred_top .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
+hold_buffers .* [0-9]+ \([0-9]+ top \+ [0-9]+ x [0-9]+ tile\) .*FAIL$$
 endef
 export CHECK_BAD_LINES
 
+# The hold buffer line alone, on the doctored figures, at the bound and one
+# below the figure, with any instance counted whatever its name, and with no
+# top figures.
+CHECK_HOLD_JUDGE = python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt \
+                   --top-figures $(CHECK_BAD)/top.txt --power-ratio $(CHECK_POWER_RATIO) --only hold_buffers
+
 check-targets-bad:
 	rm -rf $(CHECK_BAD)
-	mkdir -p $(CHECK_BAD)
-	$(call CHECK_DOCTOR,$(CHECK_TILE_DATABASE),$(CHECK_BAD)/tile)
-	$(call CHECK_DOCTOR,$(CHECK_TOP_DATABASE),$(CHECK_BAD)/top)
-	$(call CHECK_LAYOUT,$(CURDIR)/$(CHECK_BAD)/tile.odb,$(CHECK_BAD)/tile)
-	$(call CHECK_LAYOUT,$(CURDIR)/$(CHECK_BAD)/top.odb,$(CHECK_BAD)/top)
+	mkdir -p $(CHECK_BAD)/tile $(CHECK_BAD)/top
+	$(call CHECK_DOCTOR,$(CHECK_TILE_DATABASE),$(basename $(CHECK_BAD_TILE_DATABASE)))
+	$(call CHECK_DOCTOR,$(CHECK_TOP_DATABASE),$(basename $(CHECK_BAD_TOP_DATABASE)))
+	$(call CHECK_LAYOUT,$(CURDIR)/$(CHECK_BAD_TILE_DATABASE),$(CHECK_BAD)/tile)
+	$(call CHECK_LAYOUT,$(CURDIR)/$(CHECK_BAD_TOP_DATABASE),$(CHECK_BAD)/top)
 	perl -0pe 's/"status": "pass",(\s*)"text": "BENCH PASS"/"status": "fail",$$1"text": "BENCH FAIL"/' \
 	    $(CHECK_BENCH_REPORT) > $(CHECK_BAD)/bench.json
 	grep -q 'BENCH FAIL' $(CHECK_BAD)/bench.json
@@ -149,7 +160,8 @@ check-targets-bad:
 	    --tile-netlist $(CHECK_BAD)/tile.v --top-netlist $(CHECK_BAD)/top.v --barred $(CHECK_BARRED) \
 	    --bench-report $(CHECK_BAD)/bench.json --top-ir-log $(CHECK_BAD)/ir_estimate.log --power-ratio $(CHECK_POWER_RATIO) \
 	    --skew-figures $(wildcard $(CHECK_SKEW_FIGURES)) \
-	    --limit utilization_pct=50 --limit power_ratio=100 --limit skew_ps=1 > $(CHECK_BAD)/result.txt; test $$? -eq 1
+	    --limit utilization_pct=50 --limit power_ratio=100 --limit skew_ps=1 --limit hold_buffers=1000 \
+	    > $(CHECK_BAD)/result.txt; test $$? -eq 1
 	cat $(CHECK_BAD)/result.txt
 	echo "$$CHECK_BAD_LINES" | while read -r line; do \
 	    grep -qE "^$$line" $(CHECK_BAD)/result.txt || { echo "did not fail as expected: $$line"; exit 1; }; \
@@ -157,6 +169,16 @@ check-targets-bad:
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt --top-figures $(CHECK_BAD)/top.txt \
 	    --power-ratio $(CHECK_BAD)/missing.json --only power_ratio > $(CHECK_BAD)/missing.txt; test $$? -eq 1
 	grep -E '^power_ratio .*power ratio result missing: .*FAIL$$' $(CHECK_BAD)/missing.txt
+	figure=$$(sed -nE 's/^hold_buffers .* ([0-9]+) \([0-9]+ top \+ .*/\1/p' $(CHECK_BAD)/result.txt) && test -n "$$figure" && \
+	$(CHECK_HOLD_JUDGE) --limit hold_buffers=$$figure > $(CHECK_BAD)/hold_at_bound.txt && \
+	{ $(CHECK_HOLD_JUDGE) --limit hold_buffers=$$((figure - 1)) > $(CHECK_BAD)/hold_over_bound.txt; test $$? -eq 1; }
+	grep -E '^hold_buffers .*PASS$$' $(CHECK_BAD)/hold_at_bound.txt
+	grep -E '^hold_buffers .*FAIL$$' $(CHECK_BAD)/hold_over_bound.txt
+	CHECK_HOLD_NAMES='*' $(call CHECK_LAYOUT,$(CURDIR)/$(CHECK_BAD_TILE_DATABASE),$(CHECK_BAD)/tile_any)
+	$(CHECK_HOLD_JUDGE) --tile-figures $(CHECK_BAD)/tile_any.txt > $(CHECK_BAD)/hold_not_buffers.txt; test $$? -eq 1
+	grep -E '^hold_buffers .*, not buffers: [1-9][0-9]* tile, 0 top .*FAIL$$' $(CHECK_BAD)/hold_not_buffers.txt
+	$(CHECK_HOLD_JUDGE) --top-figures $(CHECK_BAD)/top/missing.txt > $(CHECK_BAD)/hold_missing.txt; test $$? -eq 1
+	grep -E '^hold_buffers .*top layout figures missing: .*FAIL$$' $(CHECK_BAD)/hold_missing.txt
 
 # RESET CHECK
 RESET_SIMULATOR = $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1
