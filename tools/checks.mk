@@ -180,6 +180,55 @@ check-targets-bad:
 	$(CHECK_HOLD_JUDGE) --top-figures $(CHECK_BAD)/top/missing.txt > $(CHECK_BAD)/hold_missing.txt; test $$? -eq 1
 	grep -E '^hold_buffers .*top layout figures missing: .*FAIL$$' $(CHECK_BAD)/hold_missing.txt
 
+# HOLD CENSUS
+# Every hold buffer in each level's stage databases, by the pins that it
+# protects and the stage that added it, with the scan chains of the latest
+# database. The stages found are read, or those that HOLD_STAGES names,
+# each of which must then exist. HOLD_TILE_RESULTS and HOLD_TOP_RESULTS
+# point it at another build, HOLD_LEVELS at one level.
+HOLD_BUILD := $(CHECKS_BUILD)/hold-census
+HOLD_LEVELS ?= tile top
+HOLD_TILE_RESULTS ?= $(TILE_RESULTS)
+HOLD_TOP_RESULTS ?= $(TOP_RESULTS)
+HOLD_CENSUS_STAGES := 4_cts 5_1_grt 6_final
+HOLD_STAGE_NAME_4_cts := tree
+HOLD_STAGE_NAME_5_1_grt := global
+HOLD_STAGE_NAME_6_final := ECO
+
+hold_results = $(if $(filter tile,$(1)),$(HOLD_TILE_RESULTS),$(HOLD_TOP_RESULTS))
+hold_stages = $(strip $(or $(HOLD_STAGES),$(foreach stage,$(HOLD_CENSUS_STAGES),$(if $(wildcard $(call hold_results,$(1))/$(stage).odb),$(stage)))))
+hold_tables = $(foreach stage,$(call hold_stages,$(1)),$(HOLD_BUILD)/$(1)_$(stage).tsv)
+hold_names = $(foreach stage,$(call hold_stages,$(1)),$(or $(HOLD_STAGE_NAME_$(stage)),$(stage)))
+
+# One session a database, each on one thread, as many at once as THREADS.
+# A session's arguments are its database, census, chains (- for none) and log.
+HOLD_SESSION = HOLD_DATABASE=$$0 HOLD_CENSUS=$$1 HOLD_CHAINS=$${2\#-} \
+               $(CHECK_TIMEOUT) $(LAYOUT_TOOL) -exit -no_splash -threads 1 scripts/hold_census.tcl > $$3 2>&1
+
+.PHONY: hold-census
+hold-census:
+	rm -rf $(HOLD_BUILD)
+	mkdir -p $(HOLD_BUILD)
+	$(foreach level,$(HOLD_LEVELS), \
+	    test -n "$(call hold_stages,$(level))" || { echo "no stage database of the $(level) in $(call hold_results,$(level))" >&2; exit 1; }; \
+	    for stage in $(call hold_stages,$(level)); do \
+	        database=$(call hold_results,$(level))/$$stage.odb; \
+	        test -s $$database || { echo "missing $$database" >&2; exit 1; }; \
+	        chains=-; test $$stage = $(lastword $(call hold_stages,$(level))) && chains=$(HOLD_BUILD)/$(level)_chains.tsv; \
+	        echo "$$database $(HOLD_BUILD)/$(level)_$$stage.tsv $$chains $(HOLD_BUILD)/$(level)_$$stage.log"; \
+	    done >> $(HOLD_BUILD)/sessions.txt || exit 1;)
+	xargs -P $(THREADS) -L 1 sh -c '$(HOLD_SESSION) || { echo "census of $$0 failed, see $$3"; exit 1; }' < $(HOLD_BUILD)/sessions.txt
+	$(foreach level,$(HOLD_LEVELS), \
+	    { echo "$(level): $(call hold_results,$(level)), $(addsuffix .odb,$(call hold_stages,$(level)))"; \
+	      python3 scripts/hold_stages.py $(call hold_tables,$(level)) --names $(call hold_names,$(level)); } \
+	    > $(HOLD_BUILD)/$(level).txt || exit 1;)
+	$(foreach level,$(HOLD_LEVELS),cat $(HOLD_BUILD)/$(level).txt; echo;)
+	$(foreach level,$(HOLD_LEVELS), \
+	    awk '$$1 == "kind" { for (i = 2; i < NF; i++) name[i] = $$i } \
+	         $$1 == "all" { line = "hold buffers, $(level): " $$NF " in $(lastword $(call hold_stages,$(level))).odb ("; \
+	                        for (i = 2; i < NF; i++) line = line (i > 2 ? ", " : "") name[i] " " $$i; print line ")" }' \
+	        $(HOLD_BUILD)/$(level).txt;)
+
 # RESET CHECK
 RESET_SIMULATOR = $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1
 RESET_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
