@@ -65,9 +65,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/scan/order.tcl
 
+# A top chain runs out and back across the die, so its flops are ordered
+# in windows of 100 along the placed walk. Ordered whole, some hops crossed
+# the die and failed setup by 260 ps.
+export SCAN_ORDER_WINDOW = 100
+
 # TIMING REPAIR
+# The setup repair after the tree keeps the buffers that the slew repair put
+# in. Where it removed them and buffered anew, it took 7,000 buffers out of
+# the input and scan paths and the hold repair then put more back.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
 
 # ROUTING
 # The tiles leave only M7 free above them. It is kept for the composition
