@@ -11,10 +11,15 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --simulator '$(
 # The routed netlist of each level where there is one, else the placed one.
 # The choice is made when the step runs, after the flows of make signoff.
 SCAN_NETLIST = $$(if [ -s $(1) ]; then echo $(1); else echo $(2); fi)
+
+# The chains as stitched after placement, or as reordered after the clock
+# tree once the level is routed.
+TILE_REPORTS_DIR := $(TILE_WORK)/reports/asap7/wfsa_tile/base
+SCAN_PICK = $$(if [ -s $(1) ]; then echo $(2); else echo $(3); fi)
 SCAN_TILE_NETLIST ?= $(call SCAN_NETLIST,$(TILE_RESULTS)/6_final.v,$(TILE_PLACED_NETLIST))
-SCAN_TILE_CHAINS ?= $(TILE_WORK)/reports/asap7/wfsa_tile/base/3_scan_chains.rpt
+SCAN_TILE_CHAINS ?= $(call SCAN_PICK,$(TILE_RESULTS)/6_final.v,$(TILE_REPORTS_DIR)/4_scan_chains.rpt,$(TILE_REPORTS_DIR)/3_scan_chains.rpt)
 SCAN_TOP_NETLIST ?= $(call SCAN_NETLIST,$(TOP_RESULTS)/6_final.v,$(TOP_RESULTS)/3_9_placed.v)
-SCAN_TOP_CHAINS ?= $(TOP_REPORTS)/3_scan_chains.rpt
+SCAN_TOP_CHAINS ?= $(call SCAN_PICK,$(TOP_RESULTS)/6_final.v,$(TOP_REPORTS)/4_scan_chains.rpt,$(TOP_REPORTS)/3_scan_chains.rpt)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-broken
 scan-shift: scan-shift-tile scan-shift-broken scan-shift-top
