@@ -63,6 +63,7 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_TREE_CONSTRAINTS = $(TOP_FLOW_DIR)/tree_constraints.tcl
 export SCAN_ORDER_TCL = $(PROJECT_DIR)/flow/scan/order.tcl
 
 # A top chain runs out and back across the die, so its flops are ordered
@@ -118,7 +119,7 @@ $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_1_floorplan.odb: $(TO
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan/stitch.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_4_place_resized.odb: $(TOP_FLOW_DIR)/scan_ports.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl \
-    $(PROJECT_DIR)/flow/scan/order.tcl
+    $(PROJECT_DIR)/flow/scan/order.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.odb: $(TOP_FLOW_DIR)/pre_global_route.tcl $(TOP_FLOW_DIR)/pdn_rows.tcl \
-    $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW_DIR)/hold_trim.tcl
+    $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW_DIR)/hold_trim.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl

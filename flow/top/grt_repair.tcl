@@ -3,6 +3,7 @@
 # net into or over the tiles, which put about 43,000 buffers into a crowded
 # die and left global routing unfinished. Only setup and hold are repaired
 # here, and the cells that this adds are then routed in.
+source $::env(TOP_TREE_CONSTRAINTS)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -164,17 +164,8 @@ foreach corner {slow fast} {
 source $::env(SCAN_ORDER_TCL)
 estimate_parasitics -placement
 
-# SHIFT PATHS
-# The functional constraints hold scan_en low. The scan flop's SI hold check
-# has no condition, so chain hops stay timed, but scan_en's own paths do not.
-# The layout times both settings at once, so that those get their repair too.
-# Sign-off still judges each mode with its own case analysis.
-unset_case_analysis [get_ports scan_en]
-
-# scan_en changes only in test, where the shift mode times it against a
-# 10 ns clock, so its setup at core_clk's 1 ns is left out in this session.
-# Its hold stays timed.
-set_false_path -setup -from [get_ports scan_en]
+# CONSTRAINTS ON THE LOADED TREE
+source $::env(TOP_TREE_CONSTRAINTS)
 estimate_parasitics -placement
 
 report_clock_skew -digits 3

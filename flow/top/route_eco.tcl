@@ -12,6 +12,11 @@ proc read_extracted {name} {
 define_process_corner -ext_model_index 0 X
 read_extracted 5_2_route_detailed
 
+# A load set by the constraints is timed wrongly until the parasitics are
+# read again.
+source $::env(TOP_TREE_CONSTRAINTS)
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_detailed.spef }
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -26,11 +31,9 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # BARRED BUFFERS
-# The scan enable's repair at placement runs in a hook ahead of the stage's
-# own dont-use list and takes some HB1xp67 buffers. Barring them there moved
-# the placement and the clock tree, and cost port skew and setup, so they
-# are swapped here for BUFx2 of the same threshold voltage, which the
-# detailed placement below legalizes.
+# The scan enable's repair at placement now sets the barred list itself.
+# Any barred buffer that still reaches this point is swapped for a BUFx2 of
+# the same threshold voltage, which the detailed placement below legalizes.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -43,6 +43,11 @@ foreach port [$block getBTerms] {
 # of such a port unbuffered. Without a tree of its own, scan_en reached the
 # SE pins of the east block at 0.41 ns against a limit of 0.32 ns. Its case
 # analysis is lifted while its tree is built.
+# This hook runs ahead of the stage's own list of barred cells, so the list
+# is set here. The scan flip-flops stay free, since it bars them only from
+# synthesis.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
