@@ -303,6 +303,11 @@ At FF a register's clock-to-output is 26 to 34 ps, while a macro input needs
 buffers on about 2,700 macro pins.
 Setup into a macro keeps over 700 ps with the offset, and the macro-output
 paths gain the 50 ps.
+The port budgets count from the register nearest the mean arrival, and that
+register changes as the macro taps load the tree and as the routes are
+estimated.
+The layout reads the constraints again before each repair, so that the
+ports are repaired against the reference that sign-off will pick.
 
 Power grid and IR
 -----------------
@@ -348,6 +353,26 @@ Each tile has four chains, and the top 17, each of one clock only.
   shortest, so that every hop stays short in ``func`` mode too.
 * Chain 16 holds the ``reg_clk`` registers.
 * No chain ends on a synchronizer's first stage.
+
+The chains are stitched by place after global placement, which fixes each
+chain's flops, its place among the tile chains and its last flop.
+Once the clock tree is built, the flops of each chain are put in a new order
+by clock net (``flow/scan/order.tcl``), because a hop between two leaf nets
+of the tree loses hold to their skew and to the derate on the branches below
+their common buffer, while a hop within one net keeps about 20 ps at FF.
+
+* A chain walks the flops of one leaf net in turn, each from the flop
+  nearest the last one.
+* When a net is done, the next one is the nearest net, with every
+  picosecond of hold that the hop would lose counted as 4 um of wire.
+  The loss is estimated from the nets' arrivals at FF as the later capture
+  clock plus 5% of both branches below the common net, so a hop mostly goes
+  to a sibling net and from the later clock to the earlier.
+* A tile chain is ordered whole.
+  A top chain runs across the die, so it is ordered in windows of 100 flops
+  along the placed walk, and its tile chains keep their places.
+* No lockup latch is used: hops that remain short after the ordering get
+  hold buffers from the repair.
 * ``scan_en`` has its own buffer tree, and the clock gates' test enable is
   ``scan_en``.
 
