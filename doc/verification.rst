@@ -236,6 +236,14 @@ Own checks
   are put in on purpose), and fail on one.
   ``make check-targets-bad`` sees them fail on copies of both netlists
   with one ``BUFx2`` made an ``HB1xp67``.
+  They count the hold buffers over the die as well, every instance that the
+  hold repair added at any stage (named ``hold`` and a number, each a
+  buffer), the top's plus the tile's times the eight tile instances, and
+  fail above 23,800 (half of release 1.2's 47,665).
+  ``make check-targets-bad`` sees that line fail below its figure and on a
+  tile whose counted instances are not buffers.
+  ``make hold-census`` tables the hold buffers of each level by stage and by
+  the pins that they protect.
 * Flat timing of the routed top with the tile's netlist and parasitics in
   every instance (``make flat-timing``): setup at SS and hold at FF in both
   modes, paths between tile registers and the memories, paths across tile
