@@ -1,6 +1,51 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 removes most of the hold buffers of release 1.2 at their
+causes.
+Same RTL (frozen at commit 46309fe) and bench; new scan order, tile and top
+layouts.
+Its design, flow and scripts are those of commit af58062, on which one call
+of ``make signoff`` rebuilt and signed off both levels (run record
+Release 1.3), and ``signoff run --release`` passed both levels with the
+figures of commit 766309b.
+
+Changes:
+
+* Hold buffers over the die: 14,071 (47,665), the tile 553 (4,282) and the
+  top 9,647 (13,409). ``make check-targets`` fails above 23,800.
+* The scan chains keep their flops and ends from the stitch by place and
+  are put in order by clock net once the tree is built, so that hops stay
+  within a leaf net or go to a nearby branch that clocks no later.
+* The tile repairs hold with 3 ps of margin (15 ps), and ``bank_rdata``
+  has a minimum input delay of 80 ps in both modes (0), derived in the plan
+  from the buffers' access time at FF.
+* The top reads its port constraints again before each repair.
+* The scan enable's repair at placement takes no barred cell, and each
+  ``scan_out`` port has a buffer of its own.
+
+=====================================  ================  ==================
+Figure                                 ``wfsa_tile``     ``wfsa_top``
+=====================================  ================  ==================
+Sign-off                               SIGNOFF PASS      SIGNOFF PASS
+Setup at SS, func                      +0.041 ns         +0.093 ns
+Hold at FF                             +0.0068 ns        +0.0069 ns
+Static IR drop at virus power, FF      0.186% (0.6%)     1.098% (1.8%)
+Virus power over the steady window     12.68 mW          287.6 mW
+Hold buffers                           553               9,647
+Placed cells                           17,737            73,221
+=====================================  ================  ==================
+
+Flat timing gives setup +37.5 ps and hold +6.8 ps, and a register skew of
+64.1 ps.
+The top has more placed cells than in release 1.2 though less cell area,
+since its setup repair inserted 11,152 small buffers; this and the other
+open items are listed in the README and the run record.
+Rebuilding is as for release 1.0.
+
 Release 1.2
 -----------
 

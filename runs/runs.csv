@@ -30,3 +30,14 @@ top-barred-new-tile-views,2026-12-26,wfsa_top,"sign-off slack (trial clone)",-0.
 top-eco-swap,2026-12-26,wfsa_top,whole sign-off (trial clone),0.0926,0.000,0.0085,"6,633 tracks",0,9528.6,66296,"kept: release 1.1 placement, 28 barred buffers swapped in the routed ECO; new virus: IR 9.09 / 7.91 mV, descriptor SRAM VSS spots 7.60 and 7.03 mV"
 top-descriptor-row-ends,2026-12-26,wfsa_top,whole sign-off (trial clone),0.0981,0.000,0.0086,"7,148 tracks",0,9533.6,66520,"kept: 4 M5 straps at row ends beside the descriptor SRAMs; spots to 3.51 and 3.35 mV; IR 9.08 / 7.84 mV"
 release-1.2,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of 473427a (one call),0.098,0.000,0.0086,"7,148 tracks",0,9533.6,66520,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; IR 1.179% top, 0.185% tile, combined 1.705% at 1.25 x; power ratio 2.020; flat setup +0.040 hold +0.0086 skew 85.9 ps; 0 barred cells"
+tile-order-bins,2026-12-26,wfsa_tile,global route (trial clone),,,,,,,,"not kept: chains by leaf-net arrival in 2 ps bins, windows of 300; 2,862 hold buffers at global route (4,282); 751 of 880 crossings still buffered"
+tile-order-depth-first,2026-12-26,wfsa_tile,global route (trial clone),,,,,,,,"not kept: tree depth-first order, windows of 300; 2,576 hold buffers; 1,164 with a 5 ps margin; hop wire 17.7 mm"
+tile-order-greedy,2026-12-26,wfsa_tile,global route (trial clone),,,,,,,,"kept: nearest net with hold loss priced at 4 um/ps, whole chain; 1,167 hold buffers at a 5 ps margin, hop wire 10.6 mm"
+tile-margin-budget,2026-12-26,wfsa_tile,whole sign-off (trial clone),0.0406,0.000,0.0068,"5 tracks",0,3128.8,17737,"kept: margin 3 ps, bank_rdata minimum 80 ps; 553 hold buffers (4,282); record figures moved"
+top-order-depth-first,2026-12-26,wfsa_top,global route (trial clone),,,,,,,,"not kept: depth-first, windows of 300 then 60; hop wire 108.5 / 94.3 mm; the setup repair rebuffered 8,800 cells and input hold buffers rose"
+top-order-greedy-whole,2026-12-26,wfsa_top,global route (trial clone),,,,,,,,"not kept: greedy over whole chains; an SI hop 263 ps short of setup; 9,395 hold buffers at global route"
+top-order-window-100,2026-12-26,wfsa_top,global route (trial clone),,,,,,,,"kept: windows of 100 flops and SKIP_BUFFER_REMOVAL; 8,296 hold buffers at global route (12,468)"
+top-reference-reread,2026-12-26,wfsa_top,routed (trial clone),0.0733,,0.0017,,,,,"kept: constraints read again before each repair; 11,386 hold buffers routed; flow extraction"
+top-barred-in-hook,2026-12-26,wfsa_top,routed (trial clone),0.0891,,0.0097,,,,,"kept: barred list set before the scan enable repair; 9,647 hold buffers, 0 swapped; setup repair added 11,152 buffers"
+top-comp-in-early,2026-12-26,wfsa_top,routed (trial clone),0.0615,,0.0096,,,,,"not kept: comp_in registers 16-30 ps ahead at SS by tree surgery; 8,764 hold buffers (-883); setup -28 ps and clock driver input slew to 183 ps at SS"
+release-1.3,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of af58062 (one call),0.0925,0.000,0.0069,"10,612 tracks",0,9169.6,73221,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; hold buffers 14,071 over the die (47,665); IR 1.098% top, 0.186% tile, combined 1.61% at 1.25 x; power ratio 2.008; flat setup +0.0375 hold +0.0068 skew 64.1 ps"
