@@ -12,13 +12,14 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
-``release-1.2`` is the release run of ``make signoff`` with its whole
-sign-off of both levels (run record Release 1.2). ``release-1.1`` and
-``release-1.0`` are the releases before it (run records Release 1.1 and
-Release 1.0), whose placement, pins, scan chains and clock trees are the
-same, and ``handoff-views`` is the first
-check of the timing views, on the layout before that, whose clock trees
-are the same too.
+``release-1.3`` is the release run of ``make signoff`` with its whole
+sign-off of both levels (run record Release 1.3).
+``release-1.2``, ``release-1.1`` and ``release-1.0`` are the releases
+before it (run records Release 1.2, Release 1.1 and Release 1.0).
+They have the same pins as release 1.3, but their placement, scan order and
+clock trees differ.
+``handoff-views`` is the first check of the timing views, on the layout
+before release 1.0.
 Power and drop are taken over the steady part of the virus traffic.
 
 Hand-off views
@@ -57,7 +58,7 @@ Signals use M1 to M7, and M8 and M9 carry power only.
 Over the tiles M7 carries the composition bus and the supply straps.
 Every signal pin is a 0.024 x 0.192 um shape on the die edge.
 Positions are pin centers along the edge, from the top's LEF of
-``release-1.0``.
+``release-1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,7 @@ power for the block as a whole.
 Drop is linear in current, so that is 2.4% at virus power, shared as 0.6%
 inside a tile and 1.8% at the top (implementation plan, section Power grid
 and IR).
+The measured figures are sign-off's, from run ``release-1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -157,31 +159,31 @@ and IR).
      - Left at 1.25 x virus power
    * - top
      - 1.8%
-     - 1.181% (9.09 mV, VDD)
-     - 0.774%
+     - 1.098% (8.46 mV, VDD)
+     - 0.877%
    * - tile
      - 0.6%
-     - 0.175% (1.35 mV, VSS)
-     - 0.531%
+     - 0.186% (1.43 mV, VDD)
+     - 0.518%
    * - block, top and tile
      - 2.4% (3% at 1.25 x)
-     - 1.356%
-     - 1.305%
+     - 1.284%
+     - 1.395%
 
 ====================================  ======================  =====================
 Power at FF                           Block                   Memories and tiles
 ====================================  ======================  =====================
-virus (bench ``test=virus``)          293.9 mW                191.4 mW
-workload (bench ``test=workload``)    about 187 mW            about 145 mW
+virus (bench ``test=virus``)          287.6 mW                185.7 mW
+workload (bench ``test=workload``)    about 184 mW            about 143 mW
 ====================================  ======================  =====================
 
 The virus row is sign-off's power over the steady window (run
-``release-1.2``): the top's own cells 102.5 mW, each tile 13.39 mW, the
-memories 82 mW at the specification's estimates and 2.3 mW on their
+``release-1.3``): the top's own cells 101.9 mW, each tile 12.68 mW, the
+memories 82 mW at the specification's estimates and 2.2 mW on their
 outputs.
 Sign-off measures no workload power. The workload row adds the power
-ratio's cell power over its window (41.2 mW at the top, 63.5 mW in the
-tiles, run ``release-1.2``) to the same 82 mW of memories.
+ratio's cell power over its window (41.4 mW at the top, 61.0 mW in the
+tiles, run ``release-1.3``) to the same 82 mW of memories.
 
 Clocks
 ------
@@ -192,25 +194,25 @@ block.
 Both have their own trees from their ports.
 The insertion delay below is the latency from the clock port at a 20 ps
 clock slew, without the on-chip variation derates, with sign-off's
-parasitics (run ``handoff-views``).
+parasitics (run ``release-1.3``).
 Each cell gives the least, mean and largest latency in ps.
 
 =====================  ======  =====================  =====================  =====================
 Sinks                  Count   SS                     TT                     FF
 =====================  ======  =====================  =====================  =====================
-top registers          10,289  436.1 / 461.8 / 492.8  330.0 / 349.0 / 372.7  267.0 / 285.6 / 309.6
-memory clock pins      34      287.2 / 382.4 / 437.4  221.3 / 291.6 / 328.1  183.5 / 240.4 / 266.6
-tile clock pins        8       226.0 / 244.5 / 259.2  177.9 / 192.2 / 206.3  150.5 / 162.1 / 175.8
-``reg_clk`` registers  145     61.9 / 63.3 / 64.8     45.8 / 47.5 / 49.0     36.4 / 38.3 / 39.7
+top registers          10,289  412.1 / 440.0 / 476.2  312.4 / 332.3 / 361.0  255.5 / 271.5 / 297.3
+memory clock pins      34      293.5 / 352.6 / 435.1  223.0 / 269.3 / 334.1  182.6 / 222.4 / 278.7
+tile clock pins        8       236.0 / 249.2 / 269.5  183.5 / 195.6 / 216.3  153.1 / 164.8 / 185.6
+``reg_clk`` registers  145     63.7 / 64.9 / 65.7     47.9 / 48.9 / 49.8     38.6 / 39.5 / 40.5
 =====================  ======  =====================  =====================  =====================
 
-Each tile's own tree adds 173.1 to 204.2 ps at SS, 127.4 to 149.2 ps at TT
-and 100.8 to 118.4 ps at FF behind its clock pin (its views at a 40 ps
-slew).
+Each tile's own tree adds 171.5 to 198.4 ps at SS, 126.9 to 146.7 ps at TT
+and 101.4 to 117.2 ps at FF behind its clock pin (its hand-off views of
+``release-1.3`` at a 40 ps slew).
 The memories' clock pins hang on the register tree ahead of the register
 leaves on purpose (implementation plan, section Clock tree).
-Register skew across tiles and top is 85.9 ps at SS and 54.2 ps at FF
-(run ``release-1.2``, flat timing), against a limit of 100 ps.
+Register skew across tiles and top is 64.1 ps at SS and 45.6 ps at FF
+(run ``release-1.3``, flat timing), against a limit of 100 ps.
 
 Resets
 ------
@@ -292,6 +294,42 @@ take 10 ns.
 Hold is not checked from either.
 ``test_mode`` and ``scan_en`` are held low in ``func``.
 
+The tile's own budgets ship with its views and are derived in the
+implementation plan (section Port budgets).
+They count from the mean clock arrival at the tile's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Tile ports
+     - Input, func
+     - Input minimum
+     - Output, func
+   * - ``tile_rst_n``, ``job_*``, ``rgn_*``, ``pair_pop``, BIST inputs
+     - 0.35 ns
+     - 0
+     -
+   * - ``bank_rdata``
+     - 0.45 ns
+     - 80 ps
+     -
+   * - ``job_credit``, ``bank_ren``, ``bank_raddr``, ``pair_valid``, ``pair_data``, ``bist_fail``
+     -
+     -
+     - 0.35 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 0.40 ns
+     - 0
+     - 0.40 ns
+
+In ``shift`` every tile port takes 4.0 ns.
+The read data keep an 80 ps minimum in both modes. It is the buffer's
+earliest access at FF (196 ps) less the clock lead, derate and driver that
+the plan allows for.
+In flat timing at FF the paths from the buffers into the tiles hold
++91.9 ps and those across tile edges +27.6 ps (run ``release-1.3``).
+
 Timing views
 ------------
 
@@ -310,21 +348,25 @@ Run ``handoff-views`` showed how they must be read:
 * No exception is in the views. Each reset is checked against one period
   of its own clock with the clock latency, where the constraints allow 2 ns
   and 4 ns without it (see Port timing).
-* ``scan_en`` is timed as a 1 GHz input, with a setup of 2.09 ns to
-  ``core_clk`` at SS, so the chip must hold it low by case analysis in
-  functional timing.
+* ``scan_en`` is timed as a 1 GHz input, with a setup of up to 3.68 ns
+  to ``core_clk`` at SS (run ``release-1.3``), so the chip must hold it
+  low by case analysis in functional timing.
 
 ``make check-views`` times 142 sampled arcs from every port group at SS
 and FF, in the views and in the routed block with sign-off's parasitics,
 and fails where they differ by more than 5 ps.
 The views of both levels are written from sign-off's parasitics, which
-ship with them, and pass it in run ``release-1.2``: the top's 142 arcs
-within 5 ps at both corners, the tile's 130 at FF and 128 at SS
-(``make check-views-tile``).
-The other two are the tile's early clock-to-output arcs of
-``scan_out[3]``, up to 7.9 ps earlier in the view than in the routed tile,
-on the safe side for hold, because that port's buffer also drives scan
-flip-flops inside the tile.
+ship with them, and pass it in run ``release-1.3`` with no explained arc.
+
+=====  ======  ====================  ====================
+Level  Arcs    Largest at SS         Largest at FF
+=====  ======  ====================  ====================
+top    142     0.8 ps                0.6 ps
+tile   130     1.9 ps                1.9 ps
+=====  ======  ====================  ====================
+
+The tile's arcs are checked by ``make check-views-tile``.
+Every tile ``scan_out`` port has a buffer that drives the port alone.
 The table below is from run ``handoff-views``, on views written from the
 flow's own extraction before that.
 
@@ -354,7 +396,7 @@ Scan
 The block has full scan, and its clock gates take ``scan_en`` as their
 test enable.
 There are 17 chains, each of one clock.
-Chain ``c`` of 0 to 15 holds 630 to 654 of the top's own ``core_clk``
+Chain ``c`` of 0 to 15 holds 631 to 657 of the top's own ``core_clk``
 registers and the two chains of tile ``c / 2`` with 1,093 registers each.
 Chain 16 holds the 143 ``reg_clk`` registers.
 
@@ -368,14 +410,15 @@ length returns the bit inverted.
 =========  ====================================  ======================
 Chains     Lengths                               Inverted
 =========  ====================================  ======================
-0 to 15    2,816 to 2,840                        2, 3, 6, 9, 11, 12, 13
+0 to 15    2,817 to 2,843                        0, 7, 8, 9, 14
 16         143                                   16
 =========  ====================================  ======================
 
-The lengths come from the stitching report of ``release-1.0`` with the
-tile's own report, and the scan shift simulation of every chain passed on
-that run's routed netlist, with every other input held low, the resets
-included.
+The lengths come from the chain report of ``release-1.3``, written once
+the chains are ordered by clock net after the tree, with the tile's own
+report.
+The scan shift simulation of every chain passed on that run's routed
+netlist, with every other input held low, the resets included.
 
 Memory BIST
 -----------
@@ -417,17 +460,25 @@ Known limits
      - Run
    * - Timing views against the routed top with sign-off's parasitics
      - within 5.0 ps on 142 sampled arcs at SS and at FF
-     - ``release-1.2``
+     - ``release-1.3``
    * - Hold slack at FF
-     - +8.6 ps at the top and flat
-     - ``release-1.2``
+     - +6.9 ps at the top, +6.8 ps flat
+     - ``release-1.3``
    * - Register skew across tiles and top
-     - 85.9 ps at SS, limit 100 ps
-     - ``release-1.2``
+     - 64.1 ps at SS, limit 100 ps
+     - ``release-1.3``
+   * - Port register skew at the top, worst corner
+     - 36.9 ps against 50 ps, up from 22.3 ps in release 1.2, cause not
+       traced
+     - ``release-1.3``
    * - Static IR drop at the top
-     - 1.179% against 1.8%, at repeater clusters along the south and north
-       die edges, 35 to 45 um from a feed point
-     - ``release-1.2``
+     - 1.098% against 1.8%, at repeater clusters of the composition bus and
+       fill paths along the south and north die edges, not worked
+     - ``release-1.3``
+   * - Static IR drop inside a tile
+     - fed at the crossing offset of the routed top with the highest drop,
+       and the other offsets judged only by grid analysis of release 1.1
+     - ``release-1.3``
    * - Memory timing
      - typical views only, 10% derate at every corner
      - -
@@ -436,8 +487,15 @@ Known limits
      - -
    * - DRC
      - 231 of 1,152 windows drawn, no marker
-     - ``release-1.2``
+     - ``release-1.3``
    * - The tile's views against its sign-off parasitics
-     - within 5.0 ps on 128 of 130 arcs at SS and all 130 at FF; the early
-       arcs of ``scan_out[3]`` up to 7.9 ps early, on the safe side
-     - ``release-1.2``
+     - within 5.0 ps on all 130 sampled arcs at SS and at FF
+     - ``release-1.3``
+   * - Virus power
+     - pixel beats (0.5 a cycle) and open tile clock gates (29.2%) below
+       the workload's (1.0 and 34.7%)
+     - ``release-1.3``
+   * - Gate-level simulation
+     - a harness with the kit's flip-flop tables fails the bench in
+       Verilator, one with end-of-step flip-flops passes on the same netlists
+     - -
