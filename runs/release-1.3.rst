@@ -42,7 +42,7 @@ at the top, and its four goals):
 
 The tile's run took 1,171 s and the top's 1,757 s.
 
-The second DRC draw (seed 2) took 1,175 s and passed on another 231 of the
+The second DRC draw (seed 2) took 1,175 s and passed on 231 of the
 top's 1,152 windows, as the first draw did inside the release run:
 
 ::
