@@ -1,11 +1,3 @@
-# Chains are stitched by place after global placement, which fixes each
-# chain's flops, its block chains and its ends. Once the clock tree is built,
-# each chain's flops are walked again by clock net: a chain takes the flops
-# of one leaf net in turn, and the leaf nets in the tree's depth-first order,
-# so that a hop between nets mostly joins two branches of one buffer and
-# goes from the later of them to the earlier. The walk is cut into windows,
-# so that the ordering never sends a hop across the die.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::scan_order_corner fast
@@ -146,9 +138,12 @@ proc order_net {name} {
 }
 
 # ORDER
-# Each net is walked from its flop nearest to the last one. When a net is
-# done, the next net is the nearest one, where every picosecond of hold
-# that the hop to it would lose counts as scan_order_weight um of wire.
+# The stitch by place leaves most hops between leaf nets of the tree, and
+# such a hop loses hold to their skew and derate. The chain keeps its flops,
+# block chains and last flop, and each net is walked from its flop nearest
+# to the last one. When a net is done, the next net is the nearest one,
+# where every picosecond of hold that the hop to it would lose counts as
+# scan_order_weight um of wire.
 proc order_window {flops start} {
     set nets [dict create]
     foreach flop $flops {
