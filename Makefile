@@ -403,6 +403,32 @@ ir-spots-bad:
 	python3 scripts/ir_spots.py $(IR_SPOTS_TABLE) $(IR_MAPS_BUILD)/spots-bad/none > $(IR_MAPS_BUILD)/spots-bad/missing.txt; test $$? -eq 1
 	grep -E '^ir spots: FAIL: .*VDD\.log: missing' $(IR_MAPS_BUILD)/spots-bad/missing.txt
 
+# DRC COVERAGE
+# Sign-off's DRC draws a share of the die's windows a run, and --seed draws
+# others. The windows that several draws covered together are counted from
+# the clipped GDS that each draw leaves a window. Each DRC_DRAWS entry is the
+# output folder of one sign-off run.
+DRC_DRAWS ?= build/release/wfsa_top build/drc-seed3 build/drc-seed4
+DRC_DIE_UM ?= 473.04 236.52
+DRC_WINDOWS_BUILD := build/drc-windows
+DRC_WINDOWS = $${PYTHON_EXE:-python3} scripts/drc_windows.py --die $(DRC_DIE_UM)
+
+.PHONY: drc-windows drc-windows-bad
+drc-windows:
+	mkdir -p $(DRC_WINDOWS_BUILD)
+	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_DRAWS)) | tee $(DRC_WINDOWS_BUILD)/result.txt
+
+# The bad draws: a folder without windows, and one window copied twice.
+drc-windows-bad:
+	rm -rf $(DRC_WINDOWS_BUILD)/bad
+	mkdir -p $(DRC_WINDOWS_BUILD)/bad/empty $(DRC_WINDOWS_BUILD)/bad/twice
+	cp $(firstword $(DRC_DRAWS))/drc/window0.gds $(DRC_WINDOWS_BUILD)/bad/twice/window0.gds
+	cp $(firstword $(DRC_DRAWS))/drc/window0.gds $(DRC_WINDOWS_BUILD)/bad/twice/window1.gds
+	$(DRC_WINDOWS) $(DRC_WINDOWS_BUILD)/bad/empty > $(DRC_WINDOWS_BUILD)/bad/empty.txt; test $$? -eq 1
+	grep -E '^DRC WINDOWS FAIL: .*: no window GDS' $(DRC_WINDOWS_BUILD)/bad/empty.txt
+	$(DRC_WINDOWS) $(DRC_WINDOWS_BUILD)/bad/twice > $(DRC_WINDOWS_BUILD)/bad/twice.txt; test $$? -eq 1
+	grep -E '^DRC WINDOWS FAIL: .*: two windows of one draw fall on one grid cell' $(DRC_WINDOWS_BUILD)/bad/twice.txt
+
 # MUTANT PROOFS
 # Each surviving mutant of sign-off's mutant check against the RTL, in a miter
 # of its unit. An undecided or failed proof fails the target. The bad inputs
