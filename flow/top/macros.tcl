@@ -205,6 +205,55 @@ for {set tile 0} {$tile < 8} {incr tile} {
         [expr {$center + $pair_box_width / 2}] $top]] $seeds 1
 }
 
+# TILE PORT REGISTERS
+# Each tile's job, region-table and BIST registers are one cycle from the
+# dispatcher or the BIST in the west block, and the tile's own input or
+# output takes a cycle on the other side of them. Left to the placer they sat
+# in the west block or the center channel, up to 400 um from the tile: tile
+# 3's BIST fail bits then went through 16 repeaters and missed setup by
+# 205 ps. They sit in the gap between the tile's two facing pairs, right
+# under the tile's pins for these ports. The last tile's are held one
+# column west, with the third's, because at its own pins the 430 um from the
+# west block missed setup by 350 ps before repair: there each side of the
+# register has about 300 um.
+proc port_registers {tile} {
+    concat [bus_bits u_dispatch.job_valid $tile $tile] [bus_bits u_dispatch.job_rep_blank $tile $tile] \
+        [bus_bits u_dispatch.job_rep_y [expr {12 * $tile}] [expr {12 * $tile + 11}]] \
+        [bus_bits u_dispatch.job_rep_block [expr {9 * $tile}] [expr {9 * $tile + 8}]] \
+        [bus_bits u_dispatch.rgn_valid $tile $tile] \
+        [bus_bits u_dispatch.rgn_addr [expr {4 * $tile}] [expr {4 * $tile + 3}]] \
+        [bus_bits u_dispatch.rgn_data [expr {64 * $tile}] [expr {64 * $tile + 63}]] \
+        [bus_bits u_mbist.tile_en $tile $tile] [bus_bits u_mbist.tile_clear $tile $tile] \
+        [bus_bits u_mbist.tile_read $tile $tile] [bus_bits u_mbist.tile_expect $tile $tile] \
+        [bus_bits u_mbist.tile_addr [expr {7 * $tile}] [expr {7 * $tile + 6}]] \
+        [bus_bits u_mbist.tile_fail_rep [expr {4 * $tile}] [expr {4 * $tile + 3}]]
+}
+
+set port_box_margin 0.5
+set port_box_depth 12.0                ;# um, for one tile's registers
+for {set row 0} {$row < 2} {incr row} {
+    for {set column 0} {$column < 3} {incr column} {
+        set tile [expr {4 * $row + $column}]
+        set seeds [port_registers $tile]
+        set depth $port_box_depth
+        if {$column == 2} {
+            set seeds [concat $seeds [port_registers [expr {$tile + 1}]]]
+            set depth [expr {2 * $port_box_depth}]
+        }
+        set column_x [lindex $tile_column_x $column]
+        set left [expr {$column_x + [lindex $pair_center 0] + $pair_gap / 2.0 + $buffer_width + $port_box_margin}]
+        set right [expr {$column_x + [lindex $pair_center 1] - $pair_gap / 2.0 - $buffer_width - $port_box_margin}]
+        if {$row == 0} {
+            set top [lindex $tile_row_y 0]
+            set bottom [expr {$top - $depth}]
+        } else {
+            set bottom [expr {[lindex $tile_row_y 1] + $tile_height}]
+            set top [expr {$bottom + $depth}]
+        }
+        place_in_region ports_$tile [list [list $left $bottom $right $top]] $seeds 1
+    }
+}
+
 # PIXEL COLLECTOR
 # The queues, the beat alignment and the output register stay in the east
 # block next to the pixel pins. The drain status is left to the placer,
