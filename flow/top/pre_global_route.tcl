@@ -4,3 +4,6 @@
 # before them; the straps change only the tracks left to routing.
 source [file join [file dirname [info script]] pdn_rows.tcl]
 source [file join [file dirname [info script]] tile_blockage.tcl]
+
+# PLACED DEF FOR THE CONGESTION MAP
+write_def $::env(RESULTS_DIR)/5_0_placed.def
