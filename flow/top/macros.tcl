@@ -211,8 +211,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # output takes a cycle on the other side of them. Left to the placer they sat
 # in the west block or the center channel, up to 400 um from the tile: tile
 # 3's BIST fail bits then went through 16 repeaters and missed setup by
-# 205 ps. They sit in the gap between the tile's two facing pairs, right
-# under the tile's pins for these ports. The last tile's are held one
+# 205 ps. They sit in the inner half of the logic band beside the pixel pair
+# box, under the tile's pins for these ports. The last tile's are held one
 # column west, with the third's, because at its own pins the 430 um from the
 # west block missed setup by 350 ps before repair: there each side of the
 # register has about 300 um.
@@ -229,28 +229,26 @@ proc port_registers {tile} {
         [bus_bits u_mbist.tile_fail_rep [expr {4 * $tile}] [expr {4 * $tile + 3}]]
 }
 
+set port_box_width 12.0                ;# um, for one tile's registers
 set port_box_margin 0.5
-set port_box_depth 12.0                ;# um, for one tile's registers
 for {set row 0} {$row < 2} {incr row} {
     for {set column 0} {$column < 3} {incr column} {
         set tile [expr {4 * $row + $column}]
         set seeds [port_registers $tile]
-        set depth $port_box_depth
+        set width $port_box_width
         if {$column == 2} {
             set seeds [concat $seeds [port_registers [expr {$tile + 1}]]]
-            set depth [expr {2 * $port_box_depth}]
+            set width [expr {2 * $port_box_width}]
         }
-        set column_x [lindex $tile_column_x $column]
-        set left [expr {$column_x + [lindex $pair_center 0] + $pair_gap / 2.0 + $buffer_width + $port_box_margin}]
-        set right [expr {$column_x + [lindex $pair_center 1] - $pair_gap / 2.0 - $buffer_width - $port_box_margin}]
+        set right [expr {[lindex $tile_column_x $column] + $pair_pin_x - $pair_box_width / 2 - $port_box_margin}]
         if {$row == 0} {
-            set top [lindex $tile_row_y 0]
-            set bottom [expr {$top - $depth}]
+            set top [lindex $bank_band_y 0]
+            set bottom [expr {$core_margin + $comp_depth}]
         } else {
-            set bottom [expr {[lindex $tile_row_y 1] + $tile_height}]
-            set top [expr {$bottom + $depth}]
+            set bottom [expr {[lindex $bank_band_y 1] + $buffer_height}]
+            set top [expr {$die_height - $core_margin - $comp_depth}]
         }
-        place_in_region ports_$tile [list [list $left $bottom $right $top]] $seeds 1
+        place_in_region ports_$tile [list [list [expr {$right - $width}] $bottom $right $top]] $seeds 1
     }
 }
 
