@@ -16,18 +16,26 @@ HOT = (255, 0, 0)
 
 # INPUTS
 
+def read_passes(path):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    passes = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        if not re.fullmatch(r"\d+", line.strip()):
+            raise Unreadable(f"{path}:{number}: not a track count")
+        passes.append(int(line))
+    if not passes:
+        raise Unreadable(f"{path}: no pass of the global router")
+    return passes
+
+
 def read_log(path):
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
-    passes, layers = [], {}
+    layers = {}
     in_table = False
     for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
-        if "[INFO GRT-9038] Overflow" in line:
-            match = re.search(r"Overflow(?: of the first routes)?: (\d+) tracks on (\d+) gcell edges", line)
-            if not match:
-                raise Unreadable(f"{path}:{number}: unparsable overflow line")
-            passes.append(int(match.group(1)))
-        elif "Final congestion report" in line:
+        if "Final congestion report" in line:
             in_table, layers = True, {}
         elif in_table and re.match(r"^(M\d+|Total)\s", line):
             match = re.match(r"^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", line)
@@ -37,11 +45,9 @@ def read_log(path):
                                       int(match.group(7)))
             if match.group(1) == "Total":
                 in_table = False
-    if not passes:
-        raise Unreadable(f"{path}: no overflow line of the global router")
     if "Total" not in layers:
         raise Unreadable(f"{path}: no final congestion table")
-    return passes, layers
+    return layers
 
 
 def read_report(path):
@@ -189,11 +195,12 @@ def main():
     parser = argparse.ArgumentParser(
         formatter_class=argparse.RawDescriptionHelpFormatter,
         description="Map and table of the top's global routing overflow, by layer and by floorplan band.",
-        epilog="""After make top-grt, from the repository:
+        epilog="""make top-congestion runs it after the top's global route, with the
+overflow of each pass taken from the router's log:
 
   top=build/flow-top/orfs
   python3 scripts/congestion_map.py \\
-      --log $top/logs/asap7/wfsa_top/base/5_1_grt.log \\
+      --log $top/logs/asap7/wfsa_top/base/5_1_grt.log --passes build/congestion/passes.txt \\
       --report $top/reports/asap7/wfsa_top/base/congestion.rpt \\
       --def $top/results/asap7/wfsa_top/base/5_0_placed.def \\
       --lef build/flow-top/tile/wfsa_tile.lef build/macro-views/fakeregfile_128x64.lef \\
@@ -203,6 +210,8 @@ def main():
 It exits 1 on a missing input, an unparsable line, or a report whose
 overflow does not add up to the log's final table.""")
     parser.add_argument("--log", type=Path, required=True, help="global route log")
+    parser.add_argument("--passes", type=Path, required=True,
+                        help="overflow of each pass of the global router in tracks, one a line, the last pass last")
     parser.add_argument("--report", type=Path, required=True, help="final congestion report of the router")
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="placed DEF of the same layout")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="LEFs of the macros")
@@ -212,7 +221,8 @@ overflow does not add up to the log's final table.""")
     args = parser.parse_args()
 
     try:
-        passes, layers = read_log(args.log)
+        passes = read_passes(args.passes)
+        layers = read_log(args.log)
         edges = read_report(args.report)
         die, blocks = read_def(args.def_path, read_sizes(args.lef))
         comp_pins = read_pins(args.def_path, "comp_in")
