@@ -126,3 +126,40 @@ top-final-image:
 .PHONY: top-ir
 top-ir: top-place
 	$(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=3_9_ir_estimate
+
+# CONGESTION MAP
+# The map and table of the top's overflow at global route. laypnr gives the
+# overflow of each pass of its router in a message of its own (GRT-9038),
+# which is taken out of the log here, one figure a line; the final
+# congestion table and the router's report are read as they stand.
+CONGESTION_BUILD := build/congestion
+CONGESTION_LOG ?= $(TOP_LOGS)/5_1_grt.log
+CONGESTION_PNG ?= doc/images/congestion_top.png
+CONGESTION_PASSES = sed -n 's/.*\[INFO GRT-9038\] Overflow[^:]*: \([0-9]*\) tracks on .*/\1/p'
+CONGESTION_MAP = python3 scripts/congestion_map.py --report $(TOP_REPORTS)/congestion.rpt \
+                 --def $(TOP_RESULTS)/5_0_placed.def \
+                 --lef $(TOP_VIEWS)/wfsa_tile.lef $(MACRO_VIEWS)/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+.PHONY: top-congestion top-congestion-bad
+top-congestion:
+	mkdir -p $(CONGESTION_BUILD)
+	$(CONGESTION_PASSES) $(CONGESTION_LOG) > $(CONGESTION_BUILD)/passes.txt
+	$(CONGESTION_MAP) --log $(CONGESTION_LOG) --passes $(CONGESTION_BUILD)/passes.txt \
+	    --png $(CONGESTION_PNG) --table $(CONGESTION_BUILD)/table.txt
+
+# The bad inputs: no pass of the router, and a final table whose total no
+# longer adds up to the router's report.
+top-congestion-bad:
+	rm -rf $(CONGESTION_BUILD)/bad
+	mkdir -p $(CONGESTION_BUILD)/bad
+	: > $(CONGESTION_BUILD)/bad/passes.txt
+	$(CONGESTION_MAP) --log $(CONGESTION_LOG) --passes $(CONGESTION_BUILD)/bad/passes.txt \
+	    --png $(CONGESTION_BUILD)/bad/map.png --table $(CONGESTION_BUILD)/bad/table.txt > $(CONGESTION_BUILD)/bad/none.txt; \
+	    test $$? -eq 1
+	grep -E '^congestion map: FAIL: .*: no pass of the global router' $(CONGESTION_BUILD)/bad/none.txt
+	$(CONGESTION_PASSES) $(CONGESTION_LOG) > $(CONGESTION_BUILD)/bad/passes.txt
+	sed 's|^\(Total .*/ *\)[0-9][0-9]*$$|\11|' $(CONGESTION_LOG) > $(CONGESTION_BUILD)/bad/grt.log
+	$(CONGESTION_MAP) --log $(CONGESTION_BUILD)/bad/grt.log --passes $(CONGESTION_BUILD)/bad/passes.txt \
+	    --png $(CONGESTION_BUILD)/bad/map.png --table $(CONGESTION_BUILD)/bad/table.txt > $(CONGESTION_BUILD)/bad/cut.txt; \
+	    test $$? -eq 1
+	grep -E '^congestion map: FAIL: the report.s edges add up to' $(CONGESTION_BUILD)/bad/cut.txt
