@@ -22,6 +22,10 @@ LIMITS = {
     "skew_ps": 100.0,
     "barred_cells": 0,
     "hold_buffers": 23800,
+    "buffer_lead_ps": 100.0,
+    # Project targets for release 1.4, not the specification's
+    "top_cells": 64000,
+    "top_slvt_pct": 3.0,
 }
 
 
@@ -147,14 +151,18 @@ def tile_rectangle(args, limits):
     return rectangle(args.tile_figures, "tile layout figures")
 
 
-def slvt(path, what, limits):
+def slvt_share(path, what):
     figures = read_figures(path, what)
     cells = number(figures, "logic_cells", what)
     slvt_cells = number(figures, "slvt_cells", what)
     if cells <= 0:
         raise Unmeasured(f"{what} counts no logic cells")
     share = 100.0 * slvt_cells / cells
-    measured = f"{share:.2f} % ({slvt_cells:.0f} of {cells:.0f} logic cells, {short(figure(figures, 'database', what))})"
+    return share, f"{share:.2f} % ({slvt_cells:.0f} of {cells:.0f} logic cells, {short(figure(figures, 'database', what))})"
+
+
+def slvt(path, what, limits):
+    share, measured = slvt_share(path, what)
     return measured, share <= limits["slvt_pct"]
 
 
@@ -269,6 +277,54 @@ def register_skew(args, limits):
     return measured, max(skews.values()) <= limits["skew_ps"]
 
 
+# The tile's read data minimum allows each buffer's clock pins to lead the
+# register mean by this much at most. The figures are flat timing's, at
+# both corners.
+def buffer_clock_lead(args, limits):
+    routed = [path for path in args.routed_top if Path(path).is_file()]
+    if not routed:
+        raise Unmeasured("not measured: no routed top")
+    if not args.skew_figures:
+        raise Unmeasured(f"not measured: no flat timing of {short(routed[0])}")
+    leads = {}
+    for path in args.skew_figures:
+        what = f"flat timing figures {short(path)}"
+        figures = read_figures(path, what)
+        pins = int(number(figures, "buffer_clock_pins", what))
+        if pins != 64:
+            raise Unmeasured(f"{short(path)} times {pins} buffer clock pins, not 64")
+        leads[figure(figures, "corner", what)] = (number(figures, "buffer_lead_min_ps", what),
+                                                  number(figures, "buffer_lead_max_ps", what))
+    if sorted(leads) != ["fast", "slow"]:
+        raise Unmeasured(f"flat timing figures for {', '.join(sorted(leads))}, not for slow and fast")
+    measured = ", ".join(f"{low:.1f} to {high:.1f} ps {corner}" for corner, (low, high) in sorted(leads.items()))
+    measured += " (64 pins, flat)"
+    return measured, max(high for _, high in leads.values()) <= limits["buffer_lead_ps"]
+
+
+def final_top_figures(args):
+    what = "top layout figures"
+    figures = read_figures(args.top_figures, what)
+    database = short(figure(figures, "database", what))
+    if database != "6_final.odb":
+        raise Unmeasured(f"not measured: {what} are of {database}, not of 6_final.odb")
+    return figures, database
+
+
+def top_cells(args, limits):
+    figures, database = final_top_figures(args)
+    cells = number(figures, "logic_cells", "top layout figures")
+    if cells <= 0:
+        raise Unmeasured("top layout figures count no placed cell")
+    return f"{cells:.0f} placed cells ({database})", cells <= limits["top_cells"]
+
+
+def top_slvt(args, limits):
+    final_top_figures(args)
+    share, measured = slvt_share(args.top_figures, "top layout figures")
+    return measured, share <= limits["top_slvt_pct"]
+
+
 # BARRED CELLS
 # Instances in a level's final netlist whose cell matches one of the flow's
 # barred patterns.
@@ -347,6 +403,9 @@ TARGETS = [
     ("barred_top", lambda l: f"at most {l['barred_cells']:g} cells",
      lambda args, limits: barred_cells(args, limits, args.top_netlist, "top")),
     ("hold_buffers", lambda l: f"at most {l['hold_buffers']:g} on the die", hold_buffers),
+    ("buffer_lead", lambda l: f"at most {l['buffer_lead_ps']:g} ps", buffer_clock_lead),
+    ("top_cells", lambda l: f"1.4: at most {l['top_cells']:g}", top_cells),
+    ("top_slvt", lambda l: f"1.4: at most {l['top_slvt_pct']:g} %", top_slvt),
 ]
 
 

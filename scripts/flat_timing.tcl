@@ -139,6 +139,39 @@ if {$mode eq "func"} {
     set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
     puts [format "%-28s %8.1f ps (at most %s)  %s" "register skew $corner" $skew $limit $verdict]
     if {$verdict eq "FAIL"} { lappend failures "register skew: $skew ps" }
+
+    # BUFFER CLOCK LEAD
+    # Each tile buffer's clock pins against the mean of the top's own
+    # registers, which the tree step aims the SRAM taps at. The target
+    # checks judge the figures.
+    set top_sum 0.0
+    set top_count 0
+    foreach pin [all_registers -edge_triggered -clock $clock_name -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match u_tile_* [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} continue
+        set library_cell [get_property $cell liberty_cell]
+        if {[get_property $library_cell is_memory] || [get_property $library_cell is_macro]} continue
+        set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
+        incr top_count
+    }
+    if {!$top_count} { error "flat_timing.tcl: no top register on $clock_name" }
+    set top_mean [expr {$top_sum / $top_count}]
+    set buffers [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+    if {[llength $buffers] != 32} { error "flat_timing.tcl: expected 32 tile buffers, found [llength $buffers]" }
+    set leads {}
+    set clock_pins [concat {*}[lmap cell $buffers { list [get_full_name $cell]/rclk [get_full_name $cell]/wclk }]]
+    foreach pin [get_pins $clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { error "flat_timing.tcl: no clock arrival at [get_full_name $pin]" }
+        lappend leads [list [expr {$top_mean - $arrival}] [get_full_name $pin]]
+    }
+    if {[llength $leads] != 64} { error "flat_timing.tcl: expected 64 tile buffer clock pins, found [llength $leads]" }
+    set leads [lsort -real -index 0 $leads]
+    figure top_register_mean_ps [format %.1f $top_mean]
+    figure buffer_clock_pins [llength $leads]
+    figure buffer_lead_min_ps [format %.1f [lindex $leads 0 0]]
+    figure buffer_lead_max_ps [format %.1f [lindex $leads end 0]]
+    figure buffer_lead_most "[lindex $leads end 1] [format %.1f [lindex $leads end 0]] ps"
 }
 
 # RESULT
