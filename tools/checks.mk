@@ -39,8 +39,8 @@ CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 CHECK_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 
-# The register skew is flat timing's own figure in functional mode at both
-# corners, so make flat-timing runs first.
+# The register skew and the buffers' clock lead are flat timing's own
+# figures in functional mode at both corners, so make flat-timing runs first.
 CHECK_SKEW_FIGURES = $(foreach corner,$(CHECK_CORNERS),$(FLAT_BUILD)/$(corner)_func.txt)
 
 # A layout step that fails leaves no figures, and its lines then fail in the
@@ -107,9 +107,9 @@ flat-timing-bad:
 
 # BAD INPUTS
 # Every line must fail, and on its figure rather than on a missing file.
-# With no routed top the skew line can only fail as not measured. The
-# doctored databases keep their stage's file name, which the hold buffer
-# line asks for.
+# With no routed top the skew and lead lines can only fail as not measured.
+# The doctored databases keep their stage's file name, which the hold buffer,
+# cell count and SLVT target lines ask for.
 CHECK_BAD := $(CHECKS_BUILD)/bad
 CHECK_BAD_TILE_DATABASE = $(CHECK_BAD)/tile/$(notdir $(CHECK_TILE_DATABASE))
 CHECK_BAD_TOP_DATABASE = $(CHECK_BAD)/top/$(notdir $(CHECK_TOP_DATABASE))
@@ -131,6 +131,9 @@ register_skew .*(not measured: no routed top|ps slow).*FAIL$$
 barred_tile .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 barred_top .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 hold_buffers .* [0-9]+ \([0-9]+ top \+ [0-9]+ x [0-9]+ tile\) .*FAIL$$
+buffer_lead .*(not measured: no routed top|ps fast, .* ps slow).*FAIL$$
+top_cells .* [0-9]+ placed cells \(6_final.odb\) .*FAIL$$
+top_slvt .* [0-9.]+ % \(.*FAIL$$
 endef
 export CHECK_BAD_LINES
 
@@ -161,6 +164,7 @@ check-targets-bad:
 	    --bench-report $(CHECK_BAD)/bench.json --top-ir-log $(CHECK_BAD)/ir_estimate.log --power-ratio $(CHECK_POWER_RATIO) \
 	    --skew-figures $(wildcard $(CHECK_SKEW_FIGURES)) \
 	    --limit utilization_pct=50 --limit power_ratio=100 --limit skew_ps=1 --limit hold_buffers=1000 \
+	    --limit buffer_lead_ps=1 --limit top_cells=1000 --limit top_slvt_pct=0.1 \
 	    > $(CHECK_BAD)/result.txt; test $$? -eq 1
 	cat $(CHECK_BAD)/result.txt
 	echo "$$CHECK_BAD_LINES" | while read -r line; do \
