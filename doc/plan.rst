@@ -225,8 +225,11 @@ The tile's analysis adds up to 3 ps for its modelled driver.
   modes.
 * ``scan_en`` is held constant in each mode and keeps 0.
 
-The tree step aims the buffers' clock pins 50 ps ahead of the register mean,
-but the aim is not held, so the budget uses the wider figure.
+The tree step aims the buffers' clock pins 50 ps ahead of the register mean
+at FF and keeps them under 90 ps at SS, and the routes move them by up to
+15 ps, so the budget uses the wider figure.
+The target checks fail a layout whose buffer clock pins lead by more than
+100 ps at FF or at SS.
 Flat timing at FF, which ``make signoff`` runs, times every path across a tile
 edge with the real clocks and judges its hold, so a layout whose clocks leave
 these allowances is caught there.
@@ -297,7 +300,12 @@ eight tile clock pins.
 Each tile's own tree sets its insertion delay, and the top's tree reaches
 each tile pin early by that amount.
 The macros' clock pins hang on the register tree about 50 ps ahead of the
-register leaves.
+register leaves at FF.
+Each macro has a chain of its own: a head buffer at the nearest pin of a
+tree net, up to two delay buffers and a tap buffer beside the macro.
+The head keeps the long wire off the tree net, since a tree net that
+carried seven tap wires delayed every register below it by up to 37 ps at
+SS.
 At FF a register's clock-to-output is 26 to 34 ps, while a macro input needs
 50 ps of hold plus derate and uncertainty, so balanced clocks would need hold
 buffers on about 2,700 macro pins.

@@ -242,13 +242,22 @@ Own checks
   fail above 23,800 (half of release 1.2's 47,665).
   ``make check-targets-bad`` sees that line fail below its figure and on a
   tile whose counted instances are not buffers.
+  The clock pins of the 32 tile buffers may lead the mean of the top's
+  registers by at most 100 ps at FF and at SS, which the tile's read data
+  minimum allows (plan, section Port budgets); the target checks take the
+  64 leads from flat timing.
+  Two more lines hold the top to the project's targets for release 1.4, at
+  most 64,000 placed cells (fill, tap and decap cells left out) and an SLVT
+  share of at most 3%.
+  ``make check-targets-bad`` sees these three lines fail on their figures.
   ``make hold-census`` tables the hold buffers of each level by stage and by
   the pins that they protect.
 * Flat timing of the routed top with the tile's netlist and parasitics in
   every instance (``make flat-timing``): setup at SS and hold at FF in both
   modes, paths between tile registers and the memories, paths across tile
-  edges, and register skew. ``make flat-timing-bad`` sees it fail on a
-  500 ps clock and a 1 ps skew limit.
+  edges, register skew and the tile buffers' clock lead.
+  ``make flat-timing-bad`` sees it fail on a 500 ps clock and a 1 ps skew
+  limit.
 * Hand-off view check (``make check-views``): sampled setup, hold and
   clock-to-output arcs of every port group of the top's Liberty against
   the routed top with sign-off's parasitics, at SS and FF, within 5 ps.
