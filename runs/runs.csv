@@ -41,3 +41,6 @@ top-reference-reread,2026-12-26,wfsa_top,routed (trial clone),0.0733,,0.0017,,,,
 top-barred-in-hook,2026-12-26,wfsa_top,routed (trial clone),0.0891,,0.0097,,,,,"kept: barred list set before the scan enable repair; 9,647 hold buffers, 0 swapped; setup repair added 11,152 buffers"
 top-comp-in-early,2026-12-26,wfsa_top,routed (trial clone),0.0615,,0.0096,,,,,"not kept: comp_in registers 16-30 ps ahead at SS by tree surgery; 8,764 hold buffers (-883); setup -28 ps and clock driver input slew to 183 ps at SS"
 release-1.3,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of af58062 (one call),0.0925,0.000,0.0069,"10,612 tracks",0,9169.6,73221,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29); every own script passes; hold buffers 14,071 over the die (47,665); IR 1.098% top, 0.186% tile, combined 1.61% at 1.25 x; power ratio 2.008; flat setup +0.0375 hold +0.0068 skew 64.1 ps"
+top-sram-chains,2026-12-26,wfsa_top,routed (trial clone),0.1071,,0.0043,,0,,72258,"kept: SRAM clock chains with the head on the tree net; buffer lead 30.9-55.5 ps FF and 60.9-97.2 ps SS flat (-7.2-90.1 and 4.9-148.1); port skew 25.2 ps SS (36.9); 12,589 hold buffers over the die; sign-off slack and clocks only"
+top-chains-grt-aim,2026-12-26,wfsa_top,global route (trial clone),,,,,,,,"not kept: chains aimed again on global-route parasitics; register mean 33 ps late there, lead 39.4-119.5 ps FF"
+top-chains-ss85,2026-12-26,wfsa_top,tree (trial clone),,,,,,,,"not kept: SS bound 85 ps; 14 chains outside the window, one at 103.6 ps SS at the tree step"
