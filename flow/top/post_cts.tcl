@@ -359,8 +359,9 @@ proc sram_clock::aim_chains {parasitics} {
     estimate_parasitics $parasitics
     refresh
     foreach inst_name [outside [dict keys $chains]] {
+        set net [[[$block findInst [dict get $chains $inst_name head]] findITerm A] getNet]
         puts [format "SRAM clock chain of %s outside the window: %.1f ps ahead at FF, %.1f at SS, head on %s" $inst_name \
-                  {*}[lead $inst_name] [[[[ord::get_db_block] findInst [dict get $chains $inst_name head]] findITerm A] getNet] getName]]
+                  {*}[lead $inst_name] [$net getName]]
     }
 }
 
