@@ -185,6 +185,21 @@ Register skew, SS / FF, flat           64.1 / 45.6 ps   55.2 / 48.3 ps
 The tree stage's hold repair put in 5,980 buffers (7,190), global routing
 2,133 (3,377) and the routed ECO 104 (123), and the ECO's trim took out 52
 (1,042).
+By the pins that they protect (``make hold-census``), the top's hold
+buffers fell on every kind, memory inputs included, although the lowest
+buffer lead at FF is now 31 ps:
+
+==================  ===========  ===========
+Protected pin       Release 1.3  Chains
+==================  ===========  ===========
+Scan input          1,618        1,427
+Memory input        225          134
+Scan enable         9            7
+Output port         73           22
+Data input          7,722        6,575
+From input ports    6,324        4,998
+==================  ===========  ===========
+
 The worst hold path is now on the register port (``reg_wdata[32]`` into
 ``u_regport.wdata_in[32]``), which the chains do not touch.
 The top's two new target lines (release 1.4) fail on 72,258 cells and
@@ -219,4 +234,6 @@ Not checked
   the tiles' clock branches; the 10 ps kept at SS covered it here, with no
   margin to spare where it counts at FF.
 * Why the router's parasitics put the register mean 33 ps late was not
-  traced.
+  traced, nor why flat timing puts the top's register mean 10 ps later at
+  SS than sign-off does with the tile's views (431.7 against 421.8 ps; the
+  view's clock pin is 8.8 fF, close to the tile's own 8.6 fF).
