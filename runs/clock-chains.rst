@@ -21,8 +21,8 @@ The target checks now take the lead of the 64 buffer clock pins from flat
 timing, at FF and at SS, and fail above 100 ps.
 On the release-1.3 layout they read -7.2 to 90.1 ps at FF and 4.9 to
 148.1 ps at SS, so the line fails there.
-Timed with the tile's views instead of its netlist the figures are about
-3 ps lower (-8.1 to 86.2 and 2.1 to 140.7 ps).
+Timed with the tile's views instead of its netlist, as sign-off times the
+top, the figures are 1 to 7 ps lower (-8.1 to 86.2 and 2.1 to 140.7 ps).
 
 The spread is made at the tree step, not by the routes.
 The tree step's own log already gave -3.1 to 87.1 ps at FF, and from the
