@@ -388,6 +388,15 @@ sram_clock::report
 source $::env(SCAN_ORDER_TCL)
 estimate_parasitics -placement
 
+# SLEW ON THE NEW HOPS
+# Ordered by clock net, about a hundred hops run 50 to 220 um without a
+# buffer, and four broke the slew limit on the routed top. Left to the
+# routed ECO, their drivers were upsized and the hops then missed hold, so
+# their slew is repaired here, ahead of the timing repair.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS ON THE LOADED TREE
 source $::env(TOP_TREE_CONSTRAINTS)
 estimate_parasitics -placement
