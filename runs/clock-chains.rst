@@ -109,11 +109,8 @@ from A to SN alone and 2.82 ps flat:
 
 The layout tool's timer lowers a gate's delay where it finds inputs that
 carry one signal switching together (its joint-input model, on by
-default), and its delay report shows it for this arc:
-
-::
-
-    Inputs that switch together: delay -21.207, slew -5.923
+default), and its delay report gives this arc 21.2 ps less delay and
+5.9 ps less slew for it (the tool notes quote the line).
 
 Each tile's ``job_data[2:0]`` is tied at the top to the tile's lane index
 and a zero (``{k % 4, 0}``).
