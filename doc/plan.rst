@@ -270,6 +270,13 @@ A west block and an east block close the ends.
 Placement regions put the collector into the east block, the composition
 stages under their pins and each tile's pair repeaters under its pair pins
 during global placement.
+Each tile's port registers (job, region table and BIST, 107 a tile) sit in
+a region 12 um wide in the inner half of its strip's logic band, beside the
+pair box and under the tile's pins for those ports, so that the dispatcher
+or BIST in the west block has a whole cycle to them and the tile a whole
+cycle from them.
+The last tile of a row shares the region of the third, since from its own
+pins the register would be 430 um from the west block.
 They are removed before the first repair, so that port, clock and hold
 buffers can sit next to the cells they serve.
 Routing blockages keep M7 over the tiles for the bus and the straps, and
