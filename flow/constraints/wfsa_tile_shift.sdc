@@ -10,8 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode holds the enable high, so only the scan paths of the flops are timed.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops and to the clock
+# gates' test enables are timed against the shift clock. The functional
+# paths are then timed at 10 ns as well.
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
