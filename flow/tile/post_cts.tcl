@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 # The functional constraints hold scan_en low. The scan flop's SI hold check
 # has no condition, so chain hops stay timed, but scan_en's own paths do not.
 # The layout times both settings at once, so that those get their repair too.
-# Sign-off still judges each mode with its own case analysis.
+# Sign-off judges func with scan_en held low and shift with it free.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
