@@ -17,10 +17,11 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # MODE
-# Shift holds the test controls high, so only the scan paths of the
-# registers are timed and the reset synchronizers are bypassed.
+# Shift holds test_mode high, so the reset synchronizers are bypassed.
+# scan_en is left free, so that its paths to the scan flops and to the clock
+# gates' test enables are timed against the shift clocks. The functional
+# paths are then timed at 10 ns as well.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -46,6 +47,18 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
+# SCAN ENABLE
+# scan_en reaches the registers of both clocks, chain 16 among them, so it
+# has its budget on reg_clk as well, and each register is timed from the
+# delay of its own clock. The other clock's delay reaches the same pins as a
+# crossing. Those pairs are bounded by one shift period, in place of the
+# 1 ns of the functional crossings below, which would fail every SE pin of
+# the other clock. Their hold is not checked, as for every crossing.
+set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # RESETS
 # With the synchronizers bypassed, each reset reaches its registers
 # straight from the port. It is asserted with no relation to the clock, so
@@ -56,8 +69,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
-# Every chain holds registers of one clock, so no shift path crosses, and
-# the functional crossings keep the bound of the func mode, one core_clk
+# Every chain holds registers of one clock, so no shift path crosses. The
+# functional crossings keep the bound of the func mode, one core_clk
 # period, with hold not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
