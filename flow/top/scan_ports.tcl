@@ -47,8 +47,9 @@ foreach port [$block getBTerms] {
 # the centroid of its group, which keeps it off the macros. The root stands
 # at the west port, and the slew repair below puts repeaters on the trunk.
 # The tree is not balanced, because scan_en only has to settle within the
-# shift period and its earliest arrival is far above the clock skew. It aims
-# at 1 ns at SS across the die, 470 um from the port, and 100 ps of slew.
+# shift period and its earliest arrival is far above the clock skew. It is
+# meant to cross the die, 470 um from the port, in under 2 ns at SS with
+# under 100 ps of slew.
 proc enable_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
