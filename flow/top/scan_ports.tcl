@@ -42,7 +42,7 @@ foreach port [$block getBTerms] {
 # Timing-driven global placement buffers scan_en while cells still move, and
 # left chains of up to 85 buffers, 4 ns from the port at SS. That tree is
 # taken out and a planned one is built in its place. The sinks are halved
-# along the longer side of their box until a group has at most 48, and a
+# along the longer side of their box until a group has at most 24, and a
 # buffer is put in wherever four loads have gathered, on the sink nearest
 # the centroid of its group, which keeps it off the macros. The root stands
 # at the west port, and the slew repair below puts repeaters on the trunk.
@@ -139,14 +139,14 @@ proc enable_buffer {cell members loads} {
 }
 
 proc enable_cell {count} {
-    if {$count <= 48} { return BUFx6f_ASAP7_75t_L }
+    if {$count <= 24} { return BUFx6f_ASAP7_75t_L }
     if {$count <= 400} { return BUFx6f_ASAP7_75t_L }
     return BUFx12f_ASAP7_75t_L
 }
 
 # Returns the loads that the level above must drive.
 proc enable_tree {members} {
-    if {[llength $members] <= 48} {
+    if {[llength $members] <= 24} {
         return [list [enable_buffer [enable_cell [llength $members]] $members $members]]
     }
     set xs [lmap member $members { lindex $member 0 }]
