@@ -151,8 +151,13 @@ Clock          Period      Notes
 =============  ==========  ===============================================
 
 Modes are ``func`` and ``shift``.
-In ``shift`` both clocks run at 10 ns, ``test_mode`` and ``scan_en`` are high,
-and every chain holds registers of one clock only.
+In ``shift`` both clocks run at 10 ns and ``test_mode`` is high, and every
+chain holds registers of one clock only.
+``scan_en`` is low in ``func``.
+In ``shift`` it is left free, since it rises to shift and falls for each
+capture, so its paths to every scan flip-flop and clock gate are timed
+against the 10 ns clocks with the 40% input budget, and the functional paths
+are timed at 10 ns as well.
 
 * Setup uncertainty 30 ps and hold uncertainty 10 ps.
 * On-chip variation 5% early and late on cells and nets, and 10% on the
@@ -223,7 +228,8 @@ The tile's analysis adds up to 3 ps for its modelled driver.
   218 ps access time with the 10% early derate.
   Less 110 ps and the driver, 83 ps remain, so the minimum is 80 ps in both
   modes.
-* ``scan_en`` is held constant in each mode and keeps 0.
+* ``scan_en`` keeps 0. It is constant in ``func`` and, in ``shift``, has
+  a tree of about 0.1 to 0.4 ns in the tile, far above the skew.
 
 The tree step aims the buffers' clock pins 50 ps ahead of the register mean
 at FF and keeps them under 90 ps at SS, and the routes move them by up to
@@ -388,8 +394,26 @@ their common buffer, while a hop within one net keeps about 20 ps at FF.
   along the placed walk, and its tile chains keep their places.
 * No lockup latch is used: hops that remain short after the ordering get
   hold buffers from the repair.
-* ``scan_en`` has its own buffer tree, and the clock gates' test enable is
-  ``scan_en``.
+* The clock gates' test enable is ``scan_en``.
+
+``scan_en`` has a planned tree at the top.
+Timing-driven global placement buffers the net while the cells still move,
+and left chains of up to 85 buffers, about 4 ns from the port at SS.
+Once the cells are placed, that buffering is taken out and the tree is
+built anew: the sinks are halved along the longer side of their box until
+a group holds at most 24, a buffer stands wherever four loads have
+gathered, on the sink nearest its group's centroid, and the root stands at
+the west port; the slew repair then puts repeaters on the long trunk wires.
+The tree is not balanced, since ``scan_en`` has only to settle within the
+shift period and its earliest arrival lies far above the clock skew.
+It aims at under 2 ns from the port to the farthest pin at SS, with under
+100 ps of slew.
+At the top ``scan_en`` reaches registers of both clocks, so its input
+budget is set on each, and each register is timed from its own clock; the
+other clock's launch reaches the same pins as a crossing and is bounded by
+one shift period.
+The tile's own enable tree, built by the slew repair, reaches its 4,444
+pins in 0.12 to 0.42 ns at SS with at most 165 ps of slew.
 
 Verification
 ------------
