@@ -293,6 +293,10 @@ In ``func`` a path from ``core_rst_n`` may take 2 ns and one from
 take 10 ns.
 Hold is not checked from either.
 ``test_mode`` and ``scan_en`` are held low in ``func``.
+In ``shift`` ``test_mode`` is held high and ``scan_en`` is free: it has the
+4.0 ns budget on both clocks, each register being timed from its own
+clock, and a path from the other clock's budget to the same pin is bounded
+by one shift period without the clock latency.
 
 The tile's own budgets ship with its views and are derived in the
 implementation plan (section Port budgets).
@@ -348,9 +352,10 @@ Run ``handoff-views`` showed how they must be read:
 * No exception is in the views. Each reset is checked against one period
   of its own clock with the clock latency, where the constraints allow 2 ns
   and 4 ns without it (see Port timing).
-* ``scan_en`` is timed as a 1 GHz input, with a setup of up to 3.68 ns
-  to ``core_clk`` at SS (run ``release-1.3``), so the chip must hold it
-  low by case analysis in functional timing.
+* ``scan_en`` is timed as a 1 GHz input in the views, with the setup of
+  its enable tree to ``core_clk`` (run ``release-1.4``, section Scan
+  enable, gives the figure at SS), so the chip must hold it low by case
+  analysis in functional timing and time it in shift.
 
 ``make check-views`` times 142 sampled arcs from every port group at SS
 and FF, in the views and in the routed block with sign-off's parasitics,
@@ -401,7 +406,8 @@ registers and the two chains of tile ``c / 2`` with 1,093 registers each.
 Chain 16 holds the 143 ``reg_clk`` registers.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at
-10 ns, the timed ``shift`` mode.
+10 ns; lower ``scan_en`` for a capture cycle.
+The ``shift`` mode times both, with ``scan_en`` free.
 A bit driven on ``scan_in[c]`` before a rising edge leaves on
 ``scan_out[c]`` after as many rising edges as the chain is long.
 ASAP7's scan flip-flops have an inverted output only, so a chain of odd
