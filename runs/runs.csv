@@ -44,3 +44,15 @@ release-1.3,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of 
 top-sram-chains,2026-12-26,wfsa_top,routed (trial clone),0.1071,,0.0043,,0,,72258,"kept: SRAM clock chains with the head on the tree net; buffer lead 30.9-55.5 ps FF and 60.9-97.2 ps SS flat (-7.2-90.1 and 4.9-148.1); port skew 25.2 ps SS (36.9); 12,589 hold buffers over the die; sign-off slack and clocks only"
 top-chains-grt-aim,2026-12-26,wfsa_top,global route (trial clone),,,,,,,,"not kept: chains aimed again on global-route parasitics; register mean 33 ps late there, lead 39.4-119.5 ps FF"
 top-chains-ss85,2026-12-26,wfsa_top,tree (trial clone),,,,,,,,"not kept: SS bound 85 ps; 14 chains outside the window, one at 103.6 ps SS at the tree step"
+top-port-regions-tile-pins,2026-12-26,wfsa_top,global route (trial clone),,,,"8,529 tracks",,,,"not kept: each tile's port registers in a region at its own pins; u_mbist.tile_clear[7] 430 um from the west block, -349.6 ps before the repair after the tree; 11,494 setup buffers; SLVT 12.17% at global route"
+top-fill-regions-small,2026-12-26,wfsa_top,global route failed (trial clone),,,,"about 130,000 tracks",,,,"not kept: A with tiles 3 and 7 held with 2 and 6, two 7.5 um regions a fill stage; stage-0 region about 100% full, cells spilled over tile 0"
+top-port-regions-pair-gap,2026-12-26,wfsa_top,routed (trial clone),0.1062,,-0.0149,"7,974 tracks",,,61101,"kept, then moved by top-port-regions-logic-band: port registers in the gap between the facing pairs, tiles 3 and 7 with 2 and 6 (ff4e999); 286 setup buffers (11,152); hold lost when the ECO upsized five scan-hop drivers; 5 scan SI slew violations; flow extraction"
+top-tile-gap-blockages,2026-12-26,wfsa_top,detailed placement failed (trial clone),,,,,,,,not kept: C with hard blockages over the tile gaps in the bus span; fixed end caps under the blockage; C has no gap overflow
+top-fill-region-band,2026-12-26,wfsa_top,global route failed (trial clone),,,,"254,000 tracks",,,,"not kept: C with one fill region a stage over the inner half of the logic band; -476.4 ps before repair, 13,620 setup buffers; the regions closed the logic band to other cells"
+top-fill-regions-gap,2026-12-26,wfsa_top,global route failed (trial clone),,,,"62,000 tracks",,,,"not kept: C with fill stages 1-3 in the pair gap under the port region; the stage chains cross the bank band, where only M6 runs across"
+top-port-regions-logic-band,2026-12-26,wfsa_top,routed (trial clone),0.0878,,0.0090,"4,028 tracks",,,60149,"kept (897cfdb): port regions in the inner half of the logic band west of the pair box; sizing met at the tree stage, no setup buffer; SLVT 3.20%; 7,461 hold buffers; 4 scan SI slew violations; flow extraction; congestion map drawn from it"
+top-fill-strip,2026-12-26,wfsa_top,global route failed (trial clone),,,,"22,000 tracks",,,,"not kept: G with a 12-row strip for fill stages 1-3 under tiles 1-3; 14,000 tracks in the composition bus bands; fill regions dropped"
+top-hop-slew-repair,2026-12-26,wfsa_top,routed (trial clone),0.0758,,0.00905,"3,692 tracks",,,59693,"kept (678d59c): G with slew repair and legalization right after the scan order; 338 cells added; no slew violation; SLVT 1.96%; 7,452 hold buffers; flow extraction"
+top-pair-gap-wide,2026-12-26,wfsa_top,global route failed (trial clone),,,,"37,700 tracks",,,,"not kept: G with the second pair gap widened to 15.9 um; b1 and b2 4.5 um apart, a 21 um wall crossed on M6 only"
+top-port-regions-18um,2026-12-26,wfsa_top,global route (trial clone),,,,"13,645 tracks",,,,not kept: G with port regions 18 um wide; more of the logic band closed to through traffic; repair at global route started at -91.3 ps
+top-bank-clearance,2026-12-26,wfsa_top,global route (trial clone),,,,"10,667 tracks",,,,not kept: G with bank clearance 3.24 um and logic band 14.92 um in the same strip; the logic band is the binding resource
