@@ -56,3 +56,12 @@ top-hop-slew-repair,2026-12-26,wfsa_top,routed (trial clone),0.0758,,0.00905,"3,
 top-pair-gap-wide,2026-12-26,wfsa_top,global route failed (trial clone),,,,"37,700 tracks",,,,"not kept: G with the second pair gap widened to 15.9 um; b1 and b2 4.5 um apart, a 21 um wall crossed on M6 only"
 top-port-regions-18um,2026-12-26,wfsa_top,global route (trial clone),,,,"13,645 tracks",,,,not kept: G with port regions 18 um wide; more of the logic band closed to through traffic; repair at global route started at -91.3 ps
 top-bank-clearance,2026-12-26,wfsa_top,global route (trial clone),,,,"10,667 tracks",,,,not kept: G with bank clearance 3.24 um and logic band 14.92 um in the same strip; the logic band is the binding resource
+tile-scan-en-shift,2026-12-26,wfsa_tile,"sign-off slack, sdc, constrained, exceptions, electrical, clocks (trial clone)",0.0406,,0.0068,,,,,"kept: case analysis on scan_en removed in shift on the release-1.3 tile; scan_en setup +5.449 ns at SS; enable tree 117-424 ps at SS, 165 ps slew, left as is"
+top-enable-tree-floating,2026-12-26,wfsa_top,GDS (trial clone),,,,,,,,"not kept: planned enable tree with its root off the port net, so scan_en drove nothing; sign-off slack (42 of 42) and electrical passed on it"
+top-enable-tree-24,2026-12-26,wfsa_top,"sign-off slack, electrical, sdc, exceptions, clocks, constrained (trial clone)",0.1130,,0.0091,,,,59199 (core class),"not kept: planned enable tree, groups of 24; 1,021 ps and 98.7 ps slew at SS, 19 levels (4,033 ps, 85 levels); port skew 50.9 ps against 50; constrained failed on false paths through scan_en; 9,455 hold buffers"
+top-enable-tree-48,2026-12-26,wfsa_top,"sign-off slack, sdc, constrained, exceptions, electrical, clocks (trial clone)",0.1038,,0.0090,,,,72109 (core class),"kept on the release-1.3 floorplan (5df69a0, 3f24550): groups of 48, max_delay of one shift period through scan_en between the clocks; 876-1,653 ps at SS, 30 levels; port skew 33.3 ps; 9,572 hold buffers; views 1.54-1.65 ns at SS"
+top-enable-tree-24-x4f,2026-12-26,wfsa_top,sign-off slack (trial clone),0.0773,,0.0079,,,,,not kept: groups of 24 with BUFx4f leaves; port skew 53.8 ps by sign-off's measure
+top-combined-old-tree,2026-12-26,wfsa_top,routed (trial clone),0.1001,,0.0094,"4,025 tracks",,,59665,"kept: port regions, SRAM clock chains and slew repair after the scan order together, old enable tree; sizing met at the tree stage; 7,344 hold buffers; SLVT 0.8%; flow extraction"
+top-combined-tree-48,2026-12-26,wfsa_top,routed (trial clone),,,,"2,170 tracks",,,61408,"not kept: as above with the enable tree of 48; 10,000 hold buffers, composition south-stage clock 19 ps later at global route than at the tree stage; flow extraction"
+top-combined-tree-24,2026-12-26,wfsa_top,routed (trial clone),0.0983,,0.0094,"2,313 tracks",,,60365,"kept (8dafb9e): as above with groups of 24; 8,604 hold buffers; SLVT 476 cells (0.8%); not signed off; flow extraction"
+top-combined-clock-m5,2026-12-26,wfsa_top,routed (trial clone),,,,"1,859 tracks",,,68118,"not kept: as above with clock routes on M5-M6; setup buffering fired again (30,882 rebuffer cells); SLVT 5.8%; 8,374 hold buffers"
