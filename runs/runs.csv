@@ -65,3 +65,4 @@ top-combined-old-tree,2026-12-26,wfsa_top,routed (trial clone),0.1001,,0.0094,"4
 top-combined-tree-48,2026-12-26,wfsa_top,routed (trial clone),,,,"2,170 tracks",,,61408,"not kept: as above with the enable tree of 48; 10,000 hold buffers, composition south-stage clock 19 ps later at global route than at the tree stage; flow extraction"
 top-combined-tree-24,2026-12-26,wfsa_top,routed (trial clone),0.0983,,0.0094,"2,313 tracks",,,60365,"kept (8dafb9e): as above with groups of 24; 8,604 hold buffers; SLVT 476 cells (0.8%); not signed off; flow extraction"
 top-combined-clock-m5,2026-12-26,wfsa_top,routed (trial clone),,,,"1,859 tracks",,,68118,"not kept: as above with clock routes on M5-M6; setup buffering fired again (30,882 rebuffer cells); SLVT 5.8%; 8,374 hold buffers"
+release-1.4,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of cfddf53 (one call),0.1097,0.000,0.0090,"2,313 tracks",0,8875.3,60323,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29), --release PASS (28, 30; record 19/19); every own script passes, 17 target checks; setup repair after the tree 0 buffers (11,152); top SLVT 0.79%, leakage 35.6 uW; hold buffers 13,028 over the die (top 8,604); buffer lead 34.8-59.2 ps FF, 60.0-86.4 ps SS; port skew 17.9 ps; enable tree 1.10 ns at SS; IR 1.217% top, 0.186% tile, combined 1.754% at 1.25 x; power ratio 2.029; flat setup +0.0375 hold +0.0068 skew 50.3 ps"
