@@ -12,12 +12,13 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
-``release-1.3`` is the release run of ``make signoff`` with its whole
-sign-off of both levels (run record Release 1.3).
-``release-1.2``, ``release-1.1`` and ``release-1.0`` are the releases
-before it (run records Release 1.2, Release 1.1 and Release 1.0).
-They have the same pins as release 1.3, but their placement, scan order and
-clock trees differ.
+``release-1.4`` is the release run of ``make signoff`` with its whole
+sign-off of both levels (run record Release 1.4).
+``release-1.3``, ``release-1.2``, ``release-1.1`` and ``release-1.0`` are
+the releases before it (run records Release 1.3, Release 1.2, Release 1.1
+and Release 1.0).
+They have the same pins as release 1.4, but their placement, scan order,
+enable tree and clock trees differ; release 1.4's tile is release 1.3's.
 ``handoff-views`` is the first check of the timing views, on the layout
 before release 1.0.
 Power and drop are taken over the steady part of the virus traffic.
@@ -58,7 +59,8 @@ Signals use M1 to M7, and M8 and M9 carry power only.
 Over the tiles M7 carries the composition bus and the supply straps.
 Every signal pin is a 0.024 x 0.192 um shape on the die edge.
 Positions are pin centers along the edge, from the top's LEF of
-``release-1.3``.
+``release-1.3``; the pin script and the tile are the same in
+``release-1.4``.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ power for the block as a whole.
 Drop is linear in current, so that is 2.4% at virus power, shared as 0.6%
 inside a tile and 1.8% at the top (implementation plan, section Power grid
 and IR).
-The measured figures are sign-off's, from run ``release-1.3``.
+The measured figures are sign-off's, from run ``release-1.4``.
 
 .. list-table::
    :header-rows: 1
@@ -159,31 +161,31 @@ The measured figures are sign-off's, from run ``release-1.3``.
      - Left at 1.25 x virus power
    * - top
      - 1.8%
-     - 1.098% (8.46 mV, VDD)
-     - 0.877%
+     - 1.217% (9.37 mV, VDD)
+     - 0.729%
    * - tile
      - 0.6%
      - 0.186% (1.43 mV, VDD)
      - 0.518%
    * - block, top and tile
      - 2.4% (3% at 1.25 x)
-     - 1.284%
-     - 1.395%
+     - 1.403%
+     - 1.246%
 
 ====================================  ======================  =====================
 Power at FF                           Block                   Memories and tiles
 ====================================  ======================  =====================
-virus (bench ``test=virus``)          287.6 mW                185.7 mW
+virus (bench ``test=virus``)          288.5 mW                185.7 mW
 workload (bench ``test=workload``)    about 184 mW            about 143 mW
 ====================================  ======================  =====================
 
 The virus row is sign-off's power over the steady window (run
-``release-1.3``): the top's own cells 101.9 mW, each tile 12.68 mW, the
+``release-1.4``): the top's own cells 102.8 mW, each tile 12.68 mW, the
 memories 82 mW at the specification's estimates and 2.2 mW on their
 outputs.
 Sign-off measures no workload power. The workload row adds the power
-ratio's cell power over its window (41.4 mW at the top, 61.0 mW in the
-tiles, run ``release-1.3``) to the same 82 mW of memories.
+ratio's cell power over its window (40.7 mW at the top, 61.0 mW in the
+tiles, run ``release-1.4``) to the same 82 mW of memories.
 
 Clocks
 ------
@@ -194,7 +196,9 @@ block.
 Both have their own trees from their ports.
 The insertion delay below is the latency from the clock port at a 20 ps
 clock slew, without the on-chip variation derates, with sign-off's
-parasitics (run ``release-1.3``).
+parasitics (run ``release-1.3``; not measured again on release 1.4, whose
+register tree is built the same way but whose memory clock pins hang on
+chains of their own, see below).
 Each cell gives the least, mean and largest latency in ps.
 
 =====================  ======  =====================  =====================  =====================
@@ -210,9 +214,13 @@ Each tile's own tree adds 171.5 to 198.4 ps at SS, 126.9 to 146.7 ps at TT
 and 101.4 to 117.2 ps at FF behind its clock pin (its hand-off views of
 ``release-1.3`` at a 40 ps slew).
 The memories' clock pins hang on the register tree ahead of the register
-leaves on purpose (implementation plan, section Clock tree).
-Register skew across tiles and top is 64.1 ps at SS and 45.6 ps at FF
-(run ``release-1.3``, flat timing), against a limit of 100 ps.
+leaves on purpose (implementation plan, section Clock tree): in run
+``release-1.4`` the tile buffers' clock pins lead the top's register mean
+by 34.8 to 59.2 ps at FF and 60.0 to 86.4 ps at SS (flat timing), and the
+target checks fail a lead above 100 ps, which the tile's read data budget
+assumes.
+Register skew across tiles and top is 50.3 ps at SS and 46.0 ps at FF
+(run ``release-1.4``, flat timing), against a limit of 100 ps.
 
 Resets
 ------
@@ -332,7 +340,7 @@ The read data keep an 80 ps minimum in both modes. It is the buffer's
 earliest access at FF (196 ps) less the clock lead, derate and driver that
 the plan allows for.
 In flat timing at FF the paths from the buffers into the tiles hold
-+91.9 ps and those across tile edges +27.6 ps (run ``release-1.3``).
++102.3 ps and those across tile edges +19.8 ps (run ``release-1.4``).
 
 Timing views
 ------------
@@ -352,21 +360,21 @@ Run ``handoff-views`` showed how they must be read:
 * No exception is in the views. Each reset is checked against one period
   of its own clock with the clock latency, where the constraints allow 2 ns
   and 4 ns without it (see Port timing).
-* ``scan_en`` is timed as a 1 GHz input in the views, with the setup of
-  its enable tree to ``core_clk`` (run ``release-1.4``, section Scan
-  enable, gives the figure at SS), so the chip must hold it low by case
-  analysis in functional timing and time it in shift.
+* ``scan_en`` is timed as a 1 GHz input in the views, with a setup of
+  about 1.14 to 1.19 ns to ``core_clk`` at SS on the sampled arcs (run
+  ``release-1.4``; 3.68 ns in ``release-1.3``), so the chip must hold it
+  low by case analysis in functional timing and time it in shift.
 
 ``make check-views`` times 142 sampled arcs from every port group at SS
 and FF, in the views and in the routed block with sign-off's parasitics,
 and fails where they differ by more than 5 ps.
 The views of both levels are written from sign-off's parasitics, which
-ship with them, and pass it in run ``release-1.3`` with no explained arc.
+ship with them, and pass it in run ``release-1.4`` with no explained arc.
 
 =====  ======  ====================  ====================
 Level  Arcs    Largest at SS         Largest at FF
 =====  ======  ====================  ====================
-top    142     0.8 ps                0.6 ps
+top    142     0.7 ps                0.6 ps
 tile   130     1.9 ps                1.9 ps
 =====  ======  ====================  ====================
 
@@ -401,7 +409,7 @@ Scan
 The block has full scan, and its clock gates take ``scan_en`` as their
 test enable.
 There are 17 chains, each of one clock.
-Chain ``c`` of 0 to 15 holds 631 to 657 of the top's own ``core_clk``
+Chain ``c`` of 0 to 15 holds 632 to 656 of the top's own ``core_clk``
 registers and the two chains of tile ``c / 2`` with 1,093 registers each.
 Chain 16 holds the 143 ``reg_clk`` registers.
 
@@ -416,11 +424,11 @@ length returns the bit inverted.
 =========  ====================================  ======================
 Chains     Lengths                               Inverted
 =========  ====================================  ======================
-0 to 15    2,817 to 2,843                        0, 7, 8, 9, 14
+0 to 15    2,818 to 2,842                        4, 7 to 14
 16         143                                   16
 =========  ====================================  ======================
 
-The lengths come from the chain report of ``release-1.3``, written once
+The lengths come from the chain report of ``release-1.4``, written once
 the chains are ordered by clock net after the tree, with the tile's own
 report.
 The scan shift simulation of every chain passed on that run's routed
@@ -466,25 +474,32 @@ Known limits
      - Run
    * - Timing views against the routed top with sign-off's parasitics
      - within 5.0 ps on 142 sampled arcs at SS and at FF
-     - ``release-1.3``
+     - ``release-1.4``
    * - Hold slack at FF
-     - +6.9 ps at the top, +6.8 ps flat
-     - ``release-1.3``
+     - +9.0 ps at the top, +6.8 ps flat
+     - ``release-1.4``
    * - Register skew across tiles and top
-     - 64.1 ps at SS, limit 100 ps
-     - ``release-1.3``
+     - 50.3 ps at SS, limit 100 ps
+     - ``release-1.4``
    * - Port register skew at the top, worst corner
-     - 36.9 ps against 50 ps, up from 22.3 ps in release 1.2, cause not
-       traced
-     - ``release-1.3``
+     - 17.9 ps against 50 ps
+     - ``release-1.4``
+   * - Tile buffers' clock lead against the top's register mean
+     - 86.4 ps at SS and 59.2 ps at FF at most, against the 100 ps that the
+       tile's read data budget assumes
+     - ``release-1.4``
    * - Static IR drop at the top
-     - 1.098% against 1.8%, at repeater clusters of the composition bus and
-       fill paths along the south and north die edges, not worked
-     - ``release-1.3``
+     - 1.217% against 1.8%, at repeater clusters of the fill and bus paths
+       along the north and south die edges, not worked
+     - ``release-1.4``
+   * - Global routing overflow at the top
+     - 2,313 tracks in the last pass, over the bank bands beside the third
+       buffer of tiles 0, 1, 4 and 5; detailed routing clean
+     - ``release-1.4``
    * - Static IR drop inside a tile
      - fed at the crossing offset of the routed top with the highest drop,
        and the other offsets judged only by grid analysis of release 1.1
-     - ``release-1.3``
+     - ``release-1.4``
    * - Memory timing
      - typical views only, 10% derate at every corner
      - -
@@ -492,15 +507,15 @@ Known limits
      - not a timed mode
      - -
    * - DRC
-     - 231 of 1,152 windows drawn, no marker
-     - ``release-1.3``
+     - 476 of 1,152 windows drawn over three draws, no marker
+     - ``release-1.4``
    * - The tile's views against its sign-off parasitics
      - within 5.0 ps on all 130 sampled arcs at SS and at FF
-     - ``release-1.3``
+     - ``release-1.4``
    * - Virus power
      - pixel beats (0.5 a cycle) and open tile clock gates (29.2%) below
        the workload's (1.0 and 34.7%)
-     - ``release-1.3``
+     - ``release-1.4``
    * - Gate-level simulation
      - a harness with the kit's flip-flop tables fails the bench in
        Verilator, one with end-of-step flip-flops passes on the same netlists

@@ -1,6 +1,58 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 takes the top's setup buffers, enable tree and memory clocks
+back to their causes.
+Same RTL (frozen at commit 46309fe), bench and tile layout; new top
+placement, scan enable tree and memory clock taps, and ``scan_en`` timed
+in the shift mode at both levels.
+Its design, flow and scripts are those of commit cfddf53, on which one call
+of ``make signoff`` rebuilt and signed off both levels (run record
+Release 1.4), and ``signoff run --release`` passed both levels with the figures
+of commit 0a1de68.
+
+Changes:
+
+* Each tile's job, region-table and BIST port registers are placed in a
+  region beside the tile. The top's setup repair after the tree no longer
+  buffers: placed cells 60,323 (73,221), SLVT 0.79% (7.06%), cell leakage
+  35.6 uW (79.0). ``make check-targets`` fails the top above 64,000 placed
+  cells or 3% SLVT.
+* ``scan_en`` is free in the shift constraints of both levels, so its
+  paths to the scan flip-flops and clock gates are timed against the 10 ns
+  clocks with the 40% budget; at the top it has a budget on both clocks.
+* The top's enable tree is built after placement as a planned tree: 742
+  buffers, 1.10 ns to its latest pin at SS (2,751 and 4.03 ns).
+* Each memory clock pin has a chain of its own (head on the tree net, up
+  to two delay buffers, tap buffer), aimed at FF and bounded at SS. The
+  buffers lead the register mean by 34.8 to 59.2 ps at FF and 60.0 to
+  86.4 ps at SS; ``make check-targets`` fails a lead above 100 ps. Port
+  register skew 17.9 ps (36.9).
+* ``make top-congestion`` maps the top's global-route overflow, now 2,313
+  tracks in the last pass (10,612); ``make drc-windows`` counts the
+  windows that several DRC draws cover.
+
+=====================================  ================  ==================
+Figure                                 ``wfsa_tile``     ``wfsa_top``
+=====================================  ================  ==================
+Sign-off                               SIGNOFF PASS      SIGNOFF PASS
+Setup at SS, func                      +0.041 ns         +0.110 ns
+Hold at FF                             +0.0068 ns        +0.0090 ns
+Static IR drop at virus power, FF      0.186% (0.6%)     1.217% (1.8%)
+Virus power over the steady window     12.68 mW          288.5 mW
+Hold buffers                           553               8,604
+Placed cells                           17,737            60,323
+=====================================  ================  ==================
+
+Flat timing gives setup +37.5 ps and hold +6.8 ps, and a register skew of
+50.3 ps.
+The overflow target of 1,000 tracks is not met; this and the other open
+items are listed in the README and the run record.
+Rebuilding is as for release 1.0.
+
 Release 1.3
 -----------
 
