@@ -137,11 +137,13 @@ final congestion report and the placed DEF of the same run).
 It fails on a missing input, a line it cannot parse, or a report whose
 edges do not add up to the final table, and ``make top-congestion-bad``
 shows it failing on two such inputs.
-The picture in the repository is trial G's layout:
+The picture in the repository is now the release-1.4 layout's (run record
+Release 1.4, 2,313 tracks in the last pass); trial G's map, drawn the same
+way, showed the same two columns with 4,028 tracks:
 
 .. image:: ../doc/images/congestion_top.png
    :width: 640
-   :alt: Global routing overflow of the top, trial G
+   :alt: Global routing overflow of the top, release 1.4
 
 On the release-1.3 build the map put 3,248 of the 7,514 final tracks in the
 gaps between tiles (vertical), and most of the rest in the bank and logic
