@@ -24,6 +24,8 @@ include tools/scan.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/bench.mk
+-include tools/eco.mk
+-include tools/eco_bench.mk
 
 # TILE LAYOUT
 # Each target asks the flow for one stage's database, and the flow restarts
@@ -305,6 +307,30 @@ virus-activity-bad:
 	rm $(VIRUS_BAD)/virus.u_tile_3.act
 	$(VIRUS_ACTIVITY) --work $(VIRUS_BAD) --out $(VIRUS_BAD)/out.json > $(VIRUS_BAD)/missing.txt; test $$? -eq 1
 	grep -E '^virus activity: FAIL: missing .*virus\.u_tile_3\.act$$' $(VIRUS_BAD)/missing.txt
+
+# ECO SOURCES
+# Release 1.5 is an ECO on release 1.4's routed tile. Its RTL and bench
+# changes are patches in eco/, applied to a copy of rtl/ and tb/, so that the
+# frozen sources still build release 1.4. A copied file is replaced only when
+# its content changes.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_BUILD)/patched
+	mkdir -p $(ECO_BUILD)/patched $(ECO_SRC)
+	cp -r rtl tb $(ECO_BUILD)/patched/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_BUILD)/patched -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
+	done
+	! find $(ECO_BUILD)/patched -name '*.rej' -o -name '*.orig' | grep .
+	cd $(ECO_BUILD)/patched && find rtl tb -type f | while read -r file; do \
+	    mkdir -p $(CURDIR)/$(ECO_SRC)/$$(dirname $$file); \
+	    cmp -s $$file $(CURDIR)/$(ECO_SRC)/$$file || cp $$file $(CURDIR)/$(ECO_SRC)/$$file; \
+	done
+	! cmp -s rtl/wfsa_tile_select.sv $(ECO_SRC)/rtl/wfsa_tile_select.sv
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
