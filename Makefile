@@ -334,13 +334,14 @@ eco-src:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks. It runs outside CI. SIGNOFF_FLAGS passes options to
-# both whole runs, for example --record after a change that moves a recorded
+# project's own checks, for release 1.4 and then for the release 1.5 ECO on
+# its layouts. It runs outside CI. SIGNOFF_FLAGS passes options to every
+# whole run, for example --record after a change that moves a recorded
 # figure, or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top flat-timing check-targets \
-         handoff
+         handoff signoff-eco
 
 signoff-tile: tile-final tile-sources tile-layout-views
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
