@@ -21,7 +21,12 @@ CHECK_BARRED = "$$($(TOP_FLOW) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS:
 CHECK_TILE_FINAL_NETLIST ?= $(TILE_RESULTS)/6_final.v
 CHECK_TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
-CHECK_INPUTS = --floorplan-log $(TILE_LOGS)/check_floorplan.log --bench-report $(CHECK_BENCH_REPORT) \
+# An ECO that keeps the floorplan takes the release's floorplan check, and
+# names its own design files and tile RTL.
+CHECK_FLOORPLAN_LOG ?= $(TILE_LOGS)/check_floorplan.log
+CHECK_DESIGN_ARGS ?=
+
+CHECK_INPUTS = --floorplan-log $(CHECK_FLOORPLAN_LOG) --bench-report $(CHECK_BENCH_REPORT) $(CHECK_DESIGN_ARGS) \
                --tile-report $(CHECK_TILE_REPORT) --top-ir-log $(TOP_LOGS)/3_9_ir_estimate.log \
                --top-results $(TOP_RESULTS) --routed-top $(CHECK_ROUTED_TOP) \
                --tile-netlist $(CHECK_TILE_FINAL_NETLIST) --top-netlist $(CHECK_TOP_FINAL_NETLIST)
@@ -237,7 +242,8 @@ hold-census:
 RESET_SIMULATOR = $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1
 RESET_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_RESULTS)/6_final.v) $(TILE_PLACED_NETLIST))
-RESET_RTL_FILES = python3 -c 'import json, os; print("\n".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))'
+RESET_DESIGN ?= design.json
+RESET_RTL_FILES = python3 -c 'import json, os; print("\n".join(os.path.abspath(f) for f in json.load(open("$(RESET_DESIGN)"))["files"]))'
 
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-tile reset-xcheck-bad
 reset-xcheck: reset-xcheck-rtl reset-xcheck-tile

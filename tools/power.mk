@@ -2,6 +2,7 @@
 POWER_BUILD ?= build/power
 POWER_RUNS ?= workload virus
 POWER_WINDOW_OPTIONS ?=
+POWER_DESIGN ?= design.json
 # The final layouts with their extracted parasitics, as make signoff leaves
 # them. The first pass measured the placed netlists (3_place_gp and
 # 3_9_placed, without SPEF files).
@@ -58,7 +59,7 @@ power-layout:
 power-activity: power-layout
 	md5sum $(POWER_LAYOUT_FILES) | tee $(POWER_BUILD)/layout.md5
 	$(foreach run,$(POWER_RUNS),\
-	    python3 scripts/power_ratio.py activity --run $(run) --work $(POWER_BUILD) $(POWER_NETLIST_OPTIONS) \
+	    python3 scripts/power_ratio.py activity --run $(run) --work $(POWER_BUILD) --design $(POWER_DESIGN) $(POWER_NETLIST_OPTIONS) \
 	        $(POWER_WINDOW_OPTIONS) $(POWER_WINDOW_$(run)) \
 	        --simulator '$(POWER_SIMULATOR)' --activity '$(POWER_RECORDING)' &&) true
 

@@ -1,0 +1,195 @@
+# ECO TILE
+# Release 1.5 is an ECO on release 1.4's routed tile. Its layout work home
+# is a flow folder of its own, so the release 1.4 databases stay as they are.
+ECO_TILE_BUILD := build/eco-tile
+ECO_TILE_SYNTH := $(ECO_TILE_BUILD)/synth
+ECO_TILE_WORK := $(CURDIR)/$(ECO_TILE_BUILD)/orfs
+ECO_TILE_RESULTS := $(ECO_TILE_WORK)/results/asap7/wfsa_tile/base
+ECO_TILE_LOGS := $(ECO_TILE_WORK)/logs/asap7/wfsa_tile/base
+ECO_TILE_REPORTS := $(ECO_TILE_WORK)/reports/asap7/wfsa_tile/base
+ECO_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+                WORK_HOME=$(ECO_TILE_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+                CTS_LIMIT_ARGS="$(TILE_CTS_LIMITS)"
+ECO_COPY = cmp -s $(1) $(2) || cp $(1) $(2)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the tile's own synthesis, with the tile's
+# sources taken from the patched copy.
+.PHONY: eco-synth
+eco-synth: eco-src
+	mkdir -p $(ECO_TILE_SYNTH)
+	$(TILE_FLOW) -s $(addprefix print-,$(TILE_SETTINGS)) | \
+	    sed '/^VERILOG_FILES:/s|$(CURDIR)/rtl/|$(CURDIR)/$(ECO_SRC)/rtl/|g' > $(ECO_TILE_SYNTH)/settings.txt
+	echo "NUM_CORES: $(THREADS)" >> $(ECO_TILE_SYNTH)/settings.txt
+	grep -q '^VERILOG_FILES:.*$(CURDIR)/$(ECO_SRC)/rtl/wfsa_tile_select.sv' $(ECO_TILE_SYNTH)/settings.txt
+	! grep -E '^VERILOG_FILES:.*$(CURDIR)/rtl/' $(ECO_TILE_SYNTH)/settings.txt
+	$(SYNTHESIS_TOOL) tools/synth.tcl $(ECO_TILE_SYNTH)/settings.txt $(ECO_TILE_SYNTH) 2>&1 | tee $(ECO_TILE_SYNTH)/synth.log
+	test -s $(ECO_TILE_SYNTH)/wfsa_tile.v
+
+# CHANGED CONES
+# The registers whose next state differs between release 1.4's synthesized
+# netlist and the patched one, and the new logic in front of them.
+ECO_CONES := $(ECO_TILE_SYNTH)/cones
+ECO_LIBERTY = $$(sed -n 's/^SLOW_LIB_FILES: //p' $(ECO_TILE_SYNTH)/settings.txt)
+
+.PHONY: eco-cones
+eco-cones: eco-synth
+	test -s $(TILE_SYNTH)/wfsa_tile.v
+	python3 scripts/eco_cones.py --base $(TILE_SYNTH)/wfsa_tile.v --new $(ECO_TILE_SYNTH)/wfsa_tile.v \
+	    --liberty $(ECO_LIBERTY) --expect 'u_select\..*' --out $(ECO_CONES).json --tcl $(ECO_CONES).new.tcl \
+	    | tee $(ECO_CONES).txt
+	$(call ECO_COPY,$(ECO_CONES).new.tcl,$(ECO_CONES).tcl)
+
+# LAYOUT
+# The start is a copy of release 1.4's final tile, taken again only when
+# its content differs, so that the ECO stage runs again only after a real
+# change of its inputs.
+.PHONY: eco-tile-start eco-tile
+eco-tile-start:
+	$(TILE_ROUTED)
+	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
+	$(call ECO_COPY,$(TILE_RESULTS)/6_final.odb,$(ECO_TILE_RESULTS)/6_eco_start.odb)
+	$(call ECO_COPY,$(TILE_RESULTS)/6_1_fill.sdc,$(ECO_TILE_RESULTS)/6_eco_start.sdc)
+
+$(ECO_TILE_RESULTS)/6_1_fill.odb: $(ECO_TILE_RESULTS)/6_eco_start.odb $(ECO_CONES).tcl flow/eco/tile_eco.tcl
+	rm -f $@ $(ECO_TILE_RESULTS)/6_final.*
+	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_CONES_TCL=$(CURDIR)/$(ECO_CONES).tcl ECO_REPORT=$(ECO_TILE_REPORTS)/6_eco.rpt
+	test -s $@
+	cp $(ECO_TILE_RESULTS)/6_eco_start.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
+
+# The flow's own final report and GDS stream, on the ECO's database.
+$(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_1_fill.odb
+	$(ECO_TILE_FLOW) do-6_report
+	cp $(ECO_TILE_RESULTS)/6_1_fill.sdc $(ECO_TILE_RESULTS)/6_final.sdc
+	$(ECO_TILE_FLOW) do-gds
+	test -s $@ && test -s $(ECO_TILE_RESULTS)/6_final.def && test -s $(ECO_TILE_RESULTS)/6_final.spef
+
+eco-tile: eco-cones eco-tile-start
+	$(MAKE) --no-print-directory $(ECO_TILE_RESULTS)/6_final.gds
+
+# ECO TILE SIGN-OFF
+# The ECO tile's views are written as the tile's own are: the layout set
+# from the flow's extraction, the hand-off set from sign-off's parasitics,
+# one corner a session.
+ECO_LEVELS = TILE_BUILD=$(ECO_TILE_BUILD) TOP_BUILD=$(ECO_TOP_BUILD)
+
+.PHONY: signoff-eco-tile eco-tile-views
+signoff-eco-tile: eco-tile
+	signoff run signoff/wfsa_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_BUILD)/signoff
+
+eco-tile-views:
+	$(MAKE) --no-print-directory $(ECO_LEVELS) tile-layout-views tile-views
+
+# ECO TOP
+# The top's layout is release 1.4's. Its results folder holds copies of the
+# final database, DEF, netlist and parasitics, and the GDS is merged again
+# with the ECO tile's.
+ECO_TOP_BUILD := $(CURDIR)/build/eco-top
+ECO_TOP_WORK := $(ECO_TOP_BUILD)/orfs
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/wfsa_top/base
+ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/wfsa_top/base
+ECO_TOP_REPORTS := $(ECO_TOP_WORK)/reports/asap7/wfsa_top/base
+ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/tile
+ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_fill.sdc
+ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+               WORK_HOME=$(ECO_TOP_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+               TILE_VIEWS=$(ECO_TOP_VIEWS) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds CTS_LIMIT_ARGS="$(TOP_CTS_LIMITS)"
+
+.PHONY: eco-top-start eco-top-layout
+eco-top-start:
+	for file in $(ECO_TOP_FILES); do test -s $(TOP_RESULTS)/$$file || { echo "missing $(TOP_RESULTS)/$$file"; exit 1; }; done
+	test -s $(ECO_TILE_RESULTS)/6_final.gds
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS) $(ECO_TOP_VIEWS)
+	for file in $(ECO_TOP_FILES); do $(call ECO_COPY,$(TOP_RESULTS)/$$file,$(ECO_TOP_RESULTS)/$$file); done
+	for view in $(addprefix $(ECO_TILE_BUILD)/layout-views/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib); do \
+	    $(call ECO_COPY,$$view,$(ECO_TOP_VIEWS)/$$(basename $$view)) || exit 1; \
+	done
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/wfsa_tile.lef
+	$(ECO_TOP_FLOW) do-gds
+	test -s $@
+
+eco-top-layout: eco-top-start
+	$(MAKE) --no-print-directory $(ECO_TOP_RESULTS)/6_final.gds
+
+.PHONY: signoff-eco-top
+signoff-eco-top: eco-top-layout
+	signoff run signoff/wfsa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TOP_BUILD)/signoff
+
+# ECO EQUIVALENCE
+# The ECO's final tile netlist against the patched RTL, as the tile's
+# equivalence run does for release 1.4: scan_en held low, scan_out taken off
+# both sides, the patched synthesis's reference and hints.
+ECO_EQUIVALENCE := $(ECO_TILE_BUILD)/equivalence
+ECO_EQUIVALENCE_JOB = sed -e 's|@TOP@|wfsa_tile|' -e 's|@CLOCKS@|core_clk|' \
+    -e "s|@LIBERTY_FILES@|$$(sed -n 's/^SLOW_LIB_FILES: //p' $(ECO_TILE_SYNTH)/settings.txt | tr ' ' ',')|" \
+    -e 's|@GOLDEN_X@|$(ECO_GOLDEN_X)|' -e 's|@BUDGET@|$(TILE_EQUIVALENCE_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
+    tools/eqcheck.yaml.in
+ECO_GOLDEN_X = $(if $(shell grep -E '^(x|undriven|full_case|parallel_case) ' $(ECO_TILE_SYNTH)/reference.found),dont_care,free)
+
+define ECO_EQUIVALENCE_SETUP
+rm -rf $(1)
+mkdir -p $(1)/in
+cp $(ECO_TILE_SYNTH)/reference.v.boxes $(1)/in/
+$(DROP_SCAN_OUT) $(ECO_TILE_SYNTH)/reference.v > $(1)/in/reference.v
+cp -r $(ECO_TILE_SYNTH)/stages $(1)/in/stages
+$(DROP_SCAN_OUT) $(2) > $(1)/in/netlist.v
+! grep -qw 'output.*scan_out' $(1)/in/reference.v $(1)/in/netlist.v
+$(ECO_EQUIVALENCE_JOB) > $(1)/job.yaml
+echo 'constants: {scan_en: 0}' >> $(1)/job.yaml
+endef
+
+.PHONY: eco-equivalence eco-equivalence-bad
+eco-equivalence:
+	test -s $(ECO_TILE_RESULTS)/6_final.v
+	$(call ECO_EQUIVALENCE_SETUP,$(ECO_EQUIVALENCE),$(ECO_TILE_RESULTS)/6_final.v)
+	cd $$(realpath $(ECO_EQUIVALENCE)) && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# Release 1.4's final tile against the patched RTL must fail. The same job
+# with registers paired by name then lists the changed s1_weight bits among
+# its failing points, and not the unchanged ones. That run cannot pass as a
+# whole, since the layout's register copies have no partner.
+ECO_CHANGED_BITS := $(foreach bit,0 1 3 4,u_select.s1_weight[$(bit)]$$_DFF_P_)
+ECO_UNCHANGED_BITS := $(foreach bit,2 5,u_select.s1_weight[$(bit)]$$_DFF_P_)
+
+eco-equivalence-bad:
+	test -s $(TILE_RESULTS)/6_final.v
+	$(call ECO_EQUIVALENCE_SETUP,$(ECO_EQUIVALENCE)-bad,$(TILE_RESULTS)/6_final.v)
+	cd $$(realpath $(ECO_EQUIVALENCE)-bad) && $(EQUIVALENCE_TOOL) --config job.yaml > run.txt 2>&1; test $$? -eq 1
+	grep -E 'Verdict: NOT-EQUIVALENT' $(ECO_EQUIVALENCE)-bad/run.txt
+	sed -e 's/^mode: replace$$/registers: paired/' -e "s/'report\.json'/'paired.json'/" -e "s/'eqcheck\.log'/'paired.log'/" \
+	    $(ECO_EQUIVALENCE)-bad/job.yaml > $(ECO_EQUIVALENCE)-bad/paired.yaml
+	grep -q '^registers: paired$$' $(ECO_EQUIVALENCE)-bad/paired.yaml
+	-cd $$(realpath $(ECO_EQUIVALENCE)-bad) && $(EQUIVALENCE_TOOL) --config paired.yaml > paired.txt 2>&1
+	python3 tools/eqcheck_points.py $(ECO_EQUIVALENCE)-bad/paired.json --failing $(foreach bit,$(ECO_CHANGED_BITS),'$(bit)') \
+	    --passing $(foreach bit,$(ECO_UNCHANGED_BITS),'$(bit)')
+	test -s $(ECO_EQUIVALENCE)/report.json
+	python3 tools/eqcheck_points.py $(ECO_EQUIVALENCE)/report.json --failing $(foreach bit,$(ECO_CHANGED_BITS),'$(bit)') \
+	    > $(ECO_EQUIVALENCE)-bad/on_equal.txt; test $$? -eq 1
+	grep -E '^eqcheck points: FAIL' $(ECO_EQUIVALENCE)-bad/on_equal.txt
+
+# ECO CHECKS
+# The project's own scripts on release 1.5, through the same targets as for
+# release 1.4, with every build folder moved to the ECO's. The floorplan
+# check is release 1.4's, since [frozen] keeps the outline, pins and
+# placement. The scan chains are release 1.4's reports, so scan shift on
+# the ECO netlists shows that they did not change.
+ECO_CHECKS_BUILD := build/eco-checks
+ECO_BENCH_REPORT := build/signoff/ci-top-eco/report.json
+ECO_CHECK_SETTINGS = $(ECO_LEVELS) CHECKS_BUILD=$(ECO_CHECKS_BUILD) POWER_BUILD=build/eco-power SCAN_BUILD=build/eco-scan \
+                     HANDOFF=build/handoff-1.5 POWER_DESIGN=designs/wfsa_top_eco.json RESET_DESIGN=designs/wfsa_top_eco.json \
+                     CHECK_FLOORPLAN_LOG=$(TILE_LOGS)/check_floorplan.log CHECK_BENCH_REPORT=$(ECO_BENCH_REPORT) \
+                     CHECK_DESIGN_ARGS="--tile-design designs/wfsa_tile_eco.json --tile-rtl $(ECO_SRC)/rtl/wfsa_tile.sv" \
+                     SCAN_TILE_CHAINS=$(TILE_REPORTS_DIR)/4_scan_chains.rpt SCAN_TOP_CHAINS=$(TOP_REPORTS)/4_scan_chains.rpt
+ECO_CHECK_TARGETS := scan-shift reset-xcheck power-ratio virus-activity flat-timing check-targets handoff
+
+.PHONY: bench-top-eco eco-checks signoff-eco
+bench-top-eco: eco-src
+	signoff run signoff/wfsa_top_eco.toml --only lock,design,bench,coverage,mutants --out $(dir $(ECO_BENCH_REPORT)) -j $(THREADS)
+
+eco-checks: bench-top-eco
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_CHECK_TARGETS)
+
+# Release 1.5 from release 1.4's layouts, as make signoff runs it.
+signoff-eco: signoff-eco-tile eco-tile-views signoff-eco-top eco-checks eco-equivalence eco-equivalence-bad eco-bench-bad
