@@ -192,4 +192,11 @@ eco-checks: bench-top-eco
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_CHECK_TARGETS)
 
 # Release 1.5 from release 1.4's layouts, as make signoff runs it.
-signoff-eco: signoff-eco-tile eco-tile-views signoff-eco-top eco-checks eco-equivalence eco-equivalence-bad eco-bench-bad
+signoff-eco: signoff-eco-tile eco-tile-views signoff-eco-top eco-checks eco-equivalence eco-equivalence-bad eco-bench-gate eco-bench-bad
+
+# ECO BENCH IN CI
+# The patched sources, design files and bench, judged by sign-off on the
+# ECO tile's configuration.
+.PHONY: bench-eco-tile
+bench-eco-tile: eco-src
+	signoff run signoff/wfsa_tile_eco.toml --only lock,design,bench --out build/signoff/ci-eco-tile -j $(THREADS)
