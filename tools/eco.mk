@@ -200,3 +200,15 @@ signoff-eco: signoff-eco-tile eco-tile-views signoff-eco-top eco-checks eco-equi
 .PHONY: bench-eco-tile
 bench-eco-tile: eco-src
 	signoff run signoff/wfsa_tile_eco.toml --only lock,design,bench --out build/signoff/ci-eco-tile -j $(THREADS)
+
+# ECO PICTURES
+# The ECO tile, whole and around the new cells, with the cells and their
+# nets highlighted.
+.PHONY: eco-tile-image
+eco-tile-image:
+	test -s $(ECO_TILE_RESULTS)/6_final.def
+	mkdir -p doc/images/release-1.5
+	QT_QPA_PLATFORM=offscreen $(ECO_TILE_FLOW) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run RUN_SCRIPT=$(CURDIR)/flow/eco/image.tcl \
+	    RUN_LOG_NAME_STEM=7_image IMAGE_PNG=$(CURDIR)/doc/images/release-1.5/wfsa_tile_eco.png \
+	    IMAGE_ZOOM_PNG=$(CURDIR)/doc/images/release-1.5/wfsa_tile_eco_cells.png
+	test -s doc/images/release-1.5/wfsa_tile_eco.png && test -s doc/images/release-1.5/wfsa_tile_eco_cells.png
