@@ -191,14 +191,19 @@ for the span's grid row (columns ``c`` = 0 to 7, bounded as above):
    ``(S(c) * (16 - g) + S(n) * g + 8) >> 4``, where ``g`` is the
    neighbour weight from the table below.
 
-===========  =====  =====  =====  =====
-Band ``b``   k = 1  k = 2  k = 3  k = 4
-===========  =====  =====  =====  =====
-1            4
-2            5      3
-3            6      4      2
-4            6      5      3      2
-===========  =====  =====  =====  =====
+Release 1.5 changes the weights of band 4 to fall in even steps, as bands 2
+and 3 do.
+Release 1.4's row is kept beside it for silicon of that release.
+
+=================  =====  =====  =====  =====
+Band ``b``         k = 1  k = 2  k = 3  k = 4
+=================  =====  =====  =====  =====
+1                  4
+2                  5      3
+3                  6      4      2
+4                  7      5      3      1
+4, release 1.4     6      5      3      2
+=================  =====  =====  =====  =====
 
 Sample ``S(r)``, with all fields from region ``r``:
 

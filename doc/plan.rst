@@ -415,6 +415,69 @@ one shift period.
 The tile's own enable tree, built by the slew repair, reaches its 4,444
 pins in 0.12 to 0.42 ns at SS with at most 165 ps of slew.
 
+Release 1.5 ECO
+---------------
+
+Release 1.5 changes band 4's neighbour weights from (6, 5, 3, 2) to
+(7, 5, 3, 1), as the interface document gives them in section Pixel
+result, and nothing else.
+It is an ECO on release 1.4's routed tile, so that the tile keeps its
+placement, clock tree and wiring and the top keeps its whole layout.
+
+What stays:
+
+* The RTL, the locked bench and every flow script of both levels are
+  release 1.4's, so ``make`` still builds release 1.4's databases and signs
+  them off under their own configurations.
+* The tile's ports, pins, outline, clock tree and the place of every
+  start cell, and the top's netlist, placement, clock tree and wires on
+  every layer.
+
+What changes:
+
+* ``eco/rtl.patch`` changes two rows of ``band_weight`` in the region
+  select, ``eco/model.patch`` the same two weights in the reference model.
+  ``make eco-src`` applies them to a copy of ``rtl/`` and ``tb/`` in the
+  build folder, and the ECO's design files name that copy.
+* The patched RTL is synthesized with the tile's own script and settings.
+  Synthesis restructures logic far from the change (a structural
+  comparison of the two netlists found 1,001 endpoints with other gates in
+  front of them), so the cones are compared by function:
+  ``scripts/eco_cones.py`` simulates both netlists on the same 16,384
+  random patterns of every register and input.
+  Four endpoints differ, ``u_select.s1_weight`` bits 0, 1, 3 and 4 (lane
+  0's and lane 1's weight, bits 2 and 5 are equal in both tables).
+  The new cone in front of them is the patched netlist's logic back to the
+  first nets whose values the release 1.4 netlist already has: 8 cells, fed
+  from 12 existing nets.
+  Five cells of release 1.4 are read by those four bits alone.
+* ``flow/eco/tile_eco.tcl`` works on a copy of release 1.4's final tile.
+  It creates the 8 cells, finds each input net by its driver's instance
+  and pin, moves the loads of each changed bit's old input net to the new
+  net as they stand (so any buffers on the way stay), sweeps the five
+  dead cells, places the new cells at the centre of their pins and
+  legalizes them with every other cell locked, and routes the nets that
+  gained or lost a pin again on the routed tile.
+  The paths through the new cells are then timed at both corners on
+  extracted parasitics.
+  A miss there would be repaired on the new cells and nets alone, with
+  every start cell and net held, and routed again.
+  Antennas are repaired, the rows are filled again and the flow's own
+  final report and GDS stream finish the tile.
+* The top's results folder for the ECO holds copies of release 1.4's final
+  top, and its GDS is merged again with the ECO tile's.
+  The tile's abstract is unchanged, and the tile's timing views and
+  parasitics are written anew from the ECO tile.
+
+Each ECO level has its own sign-off configuration with the same locked
+limits and a ``[frozen]`` table against release 1.4's final database.
+The tile's keeps ports, pins, pin order, outline, clock tree and placement,
+and excepts only the five swept cells.
+Its goals bound the cells added at twice the changed cone (16) and the
+cells moved at 0, and record the nets routed again.
+The top's keeps ports, netlist, clock tree, placement, the base layers,
+pins, pin order and outline, and every layer from M1 to M9.
+
 Verification
 ------------
 

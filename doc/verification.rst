@@ -308,6 +308,67 @@ The likely mechanism, not traced to a register, is that the table's output
 changes at once on the clock edge, and a register behind a deeper part of
 the zero-delay clock tree then takes the new value in the same cycle.
 
+Release 1.5 ECO
+---------------
+
+The ECO's bench is the locked bench with the reference model patched to
+release 1.5's band-4 weights (``eco/model.patch``).
+The stimulus is unchanged, because every run already checks band-4 blends
+at k = 1 and k = 4 on both sides of a region, and most of them give a
+different pixel under the two weights.
+The counts below are checked band-4 pixels and, after the slash, those
+whose result differs between the two weights, from a counting copy of the
+model on the RTL.
+
+=======================  =========  =========  =========  =========
+Run                      left k1    left k4    right k1   right k4
+=======================  =========  =========  =========  =========
+``test=bands``           109/104    109/104    102/97     102/97
+``test=virus``           2088/2088  2088/2088  2088/2088  2088/2088
+``test=workload``        24/24      24/24      24/23      24/24
+``test=backpressure``    3/3        3/3        3/3        3/3
+=======================  =========  =========  =========  =========
+
+The other runs lie between ``test=backpressure`` and ``test=virus``.
+
+Two half-changed models, one with the new weight at k = 1 alone and one at
+k = 4 alone, each fail ``test=bands``, ``test=workload`` and
+``test=virus`` on release 1.4's RTL, so each changed weight is caught on
+its own.
+The patched bench fails every run on release 1.4's RTL, and the locked
+bench every run on the patched RTL.
+
+These ECO runs are part of ``make signoff``:
+
+* ``eco-bench-sim`` runs every bench run on the patched RTL, and sign-off's
+  bench check runs them on the ECO tile's and top's configurations (CI runs
+  the tile's).
+* ``eco-bench-gate`` runs every bench run of the patched bench with the
+  ECO tile's final netlist in each tile instance.
+* ``eco-bench-bad`` must fail twice at gate level in ``test=bands``: the
+  patched bench with release 1.4's final tile netlist, and the locked bench
+  with the ECO's.
+  Each must stop at the k = 4 or k = 1 pixel of region 0's right band of
+  four in eye 0, row 0 (columns 60 and 63).
+  Both stop at column 60.
+* ``eco-equivalence`` proves the ECO's final tile netlist equal to the
+  patched RTL.
+  ``eco-equivalence-bad`` runs the same job on release 1.4's final tile,
+  which must be found not equivalent, and then with registers paired by
+  name, whose diagnosis must list ``u_select.s1_weight`` bits 0, 1, 3 and 4
+  among the failing points and not bits 2 and 5.
+  That paired run gives no verdict as a whole, since the layout's register
+  copies have no partner, and its list also holds twelve bits of
+  ``u_blend.s13_pair``.
+* Scan shift runs on the ECO netlists with release 1.4's chain reports,
+  so it also shows that the chains are unchanged.
+
+The gate-level fail runs stop at their first mismatch, so each shows one
+pixel (the right band at k = 4, served by tile 2 lane 0).
+That k = 1 and the left band are caught too rests on the RTL runs above.
+The check of the failing column also rests on seed 1 and on the locked
+``bands`` case staying as it is.
+
 Power
 -----
 
