@@ -83,15 +83,17 @@ eco-tile-views:
 
 # ECO TOP
 # The top's layout is release 1.4's. Its results folder holds copies of the
-# final database, DEF, netlist and parasitics, and the GDS is merged again
-# with the ECO tile's.
+# final database, netlist and parasitics, and the GDS is merged again with
+# the ECO tile's. The tile's abstract must be release 1.4's. The DEF is the
+# top's, read against that abstract and written again by OpenROAD, and it
+# must differ from release 1.4's in comment lines alone.
 ECO_TOP_BUILD := $(CURDIR)/build/eco-top
 ECO_TOP_WORK := $(ECO_TOP_BUILD)/orfs
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/wfsa_top/base
 ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/wfsa_top/base
 ECO_TOP_REPORTS := $(ECO_TOP_WORK)/reports/asap7/wfsa_top/base
 ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/tile
-ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_fill.sdc
+ECO_TOP_FILES := 6_final.odb 6_final.v 6_final.spef 6_1_fill.sdc
 ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                WORK_HOME=$(ECO_TOP_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
                TILE_VIEWS=$(ECO_TOP_VIEWS) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds CTS_LIMIT_ARGS="$(TOP_CTS_LIMITS)"
@@ -105,6 +107,12 @@ eco-top-start:
 	for view in $(addprefix $(ECO_TILE_BUILD)/layout-views/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib); do \
 	    $(call ECO_COPY,$$view,$(ECO_TOP_VIEWS)/$$(basename $$view)) || exit 1; \
 	done
+	cmp $(ECO_TOP_VIEWS)/wfsa_tile.lef $(TOP_VIEWS)/wfsa_tile.lef
+	$(ECO_TOP_FLOW) OPENROAD_EXE=$(PICTURE_TOOL) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_def.tcl RUN_LOG_NAME_STEM=6_eco_def \
+	    ECO_TOP_START_DEF=$(TOP_FINAL_DEF) ECO_TOP_DEF=$(ECO_TOP_RESULTS)/6_final.def.new
+	diff <(grep -v '^#' $(TOP_FINAL_DEF)) <(grep -v '^#' $(ECO_TOP_RESULTS)/6_final.def.new)
+	$(call ECO_COPY,$(ECO_TOP_RESULTS)/6_final.def.new,$(ECO_TOP_RESULTS)/6_final.def)
+	rm $(ECO_TOP_RESULTS)/6_final.def.new
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/wfsa_tile.lef
 	$(ECO_TOP_FLOW) do-gds
