@@ -66,3 +66,9 @@ top-combined-tree-48,2026-12-26,wfsa_top,routed (trial clone),,,,"2,170 tracks",
 top-combined-tree-24,2026-12-26,wfsa_top,routed (trial clone),0.0983,,0.0094,"2,313 tracks",,,60365,"kept (8dafb9e): as above with groups of 24; 8,604 hold buffers; SLVT 476 cells (0.8%); not signed off; flow extraction"
 top-combined-clock-m5,2026-12-26,wfsa_top,routed (trial clone),,,,"1,859 tracks",,,68118,"not kept: as above with clock routes on M5-M6; setup buffering fired again (30,882 rebuffer cells); SLVT 5.8%; 8,374 hold buffers"
 release-1.4,2026-12-26,"wfsa_tile, wfsa_top",make signoff from a clean clone of cfddf53 (one call),0.1097,0.000,0.0090,"2,313 tracks",0,8875.3,60323,"SIGNOFF PASS wfsa_tile (27) and wfsa_top (29), --release PASS (28, 30; record 19/19); every own script passes, 17 target checks; setup repair after the tree 0 buffers (11,152); top SLVT 0.79%, leakage 35.6 uW; hold buffers 13,028 over the die (top 8,604); buffer lead 34.8-59.2 ps FF, 60.0-86.4 ps SS; port skew 17.9 ps; enable tree 1.10 ns at SS; IR 1.217% top, 0.186% tile, combined 1.754% at 1.25 x; power ratio 2.029; flat setup +0.0375 hold +0.0068 skew 50.3 ps"
+eco-cones-structural,2026-12-26,wfsa_tile,synthesis of the patched RTL,,,,,,,"15,686 synthesized","not kept: structural fan-in signatures flag 1,281 changed endpoints, 1,001 with buffers, inverter pairs, sizes and pin swaps made transparent; synthesis restructures logic far from the change"
+eco-cones-functional,2026-12-26,wfsa_tile,synthesis of the patched RTL,,,,,,,"15,686 synthesized","kept: both netlists simulated on 16,384 random patterns; 4 changed endpoints (u_select.s1_weight bits 0 1 3 4), new cone 8 cells on 12 existing nets, 5 dead cells (13 before the dead set was taken as a fixed point)"
+eco-tile-trial,2026-12-26,wfsa_tile,ECO stage and whole sign-off (trial checkout on release 1.4's build),0.0406,0.000,0.0068,,0,3129.1,17740,"SIGNOFF FAIL on record alone (no row yet); frozen passes with the 5 swept cells excepted; cells_added 8, removed 5, moved 0, nets_rerouted 30; new paths +102.2 ps setup and +37.8 ps hold at worst, no repair"
+eco-tile-hold-margin,2026-12-26,wfsa_tile,ECO stage (scratch folder),,,,,,,,"repair branch exercised with an 80 ps hold margin on the new paths: 8 hold buffers on the ECO's nets alone, start cells and nets held, 35 nets routed in all; not kept"
+eco-top-trial,2026-12-26,wfsa_top,whole sign-off of the ECO top (trial checkout),0.1097,0.000,0.0090,,0,8875.3,60323,"SIGNOFF FAIL: frozen cannot run (frozen.start is the final layout itself, the DEF being a byte copy), levels (the trial tile run had failed its record) and record; top DEF then rewritten against the ECO tile's abstract, frozen passes 25 items with 0 changes"
+release-1.5,2026-12-26,"wfsa_tile_eco, wfsa_top_eco (with wfsa_tile, wfsa_top)",make signoff from a clean clone of 980a3e8 (one call),0.1097,0.000,0.0090,"2,313 tracks (release 1.4's top, unchanged)",0,8875.3,60323,"SIGNOFF PASS wfsa_tile (27), wfsa_top (29), wfsa_tile_eco (28), wfsa_top_eco (30) in 6,974 s; ECO tile: 8 cells added, 5 removed, 0 resized or moved, 30 nets rerouted, frozen held with the 5 swept cells excepted; ECO top frozen 25 items, 0 changes; tile setup +0.0406 hold +0.0068; IR top 1.218%, tile 0.186%, combined 1.755% at 1.25 x; power ratio 2.027; every own script passes on both releases; --release PASS wfsa_tile_eco (29, record 18/18) and wfsa_top_eco (31, record 19/19); DRC --seed 5 and 6 PASS, 470 of 1,152 windows over three draws"
