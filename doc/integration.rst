@@ -12,6 +12,9 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
+``release-1.5`` is the release run of ``make signoff`` that rebuilt
+release 1.4 and its ECO and signed off all four configurations (run record
+Release 1.5).
 ``release-1.4`` is the release run of ``make signoff`` with its whole
 sign-off of both levels (run record Release 1.4).
 ``release-1.3``, ``release-1.2``, ``release-1.1`` and ``release-1.0`` are
@@ -22,6 +25,43 @@ enable tree and clock trees differ; release 1.4's tile is release 1.3's.
 ``handoff-views`` is the first check of the timing views, on the layout
 before release 1.0.
 Power and drop are taken over the steady part of the virus traffic.
+
+Release 1.5
+-----------
+
+Release 1.5 changes band 4's neighbour weights to (7, 5, 3, 1), as the
+interface document gives them in section Pixel result, by an ECO on
+release 1.4's routed tile.
+Ports, pins, outline, clock tree, scan chains and the place of every cell
+of release 1.4 are kept; 8 cells were added and 5 removed in each tile.
+The top's layout is release 1.4's.
+An integrator of release 1.4 takes these views of ``make handoff``
+(``build/handoff-1.5``) in place of release 1.4's:
+
+==================  ===========================================================
+View                Release 1.5 against release 1.4
+==================  ===========================================================
+tile GDS            new
+tile netlist        new
+tile SPEF           new, one a corner
+tile Liberty        new; arcs within 0.05 ps of release 1.4's, cell area
+                    3,129.07 um2 (3,128.80)
+tile LEF            unchanged
+top GDS             the same top layout with the new tile merged at each
+                    instance
+top LEF, netlist,   unchanged
+SDC
+top SPEF            unchanged but for its date line
+top Liberty         unchanged but for the block's area, 43,401.83 um2
+                    (43,399.61), which counts the tiles' cells
+==================  ===========================================================
+
+Nothing of the top's own layout, netlist or constraints changes.
+A chip that hardens the top itself takes the tile's GDS, netlist, SPEF and
+Liberty alone.
+The figures in the rest of these notes are release 1.4's where they name
+``release-1.4``; the run record Release 1.5 compares every one of them with
+the ECO's.
 
 Hand-off views
 --------------

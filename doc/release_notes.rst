@@ -1,6 +1,52 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 changes band 4's neighbour weights from (6, 5, 3, 2) to
+(7, 5, 3, 1) for k = 1 to 4, so that they fall in even steps as bands 2
+and 3 do (interface document, section Pixel result, which keeps release
+1.4's row).
+It is an ECO on release 1.4's routed tile; release 1.4's RTL, bench, flow
+scripts and configurations are unchanged and still build and sign off
+release 1.4 (commit cfddf53).
+Its design, flow and scripts are those of commit 980a3e8, on which one
+call of ``make signoff`` rebuilt release 1.4 and the ECO and signed off all
+four configurations (run record Release 1.5).
+
+Changes:
+
+* ``eco/rtl.patch`` and ``eco/model.patch`` change the two weights in the
+  region select and in the reference model; ``make`` applies them to a
+  copy of the sources.
+* In each tile, 8 cells in front of ``u_select.s1_weight`` bits 0, 1, 3
+  and 4 replace 5; no other cell moved or changed, and 30 nets were routed
+  again.
+  The top's layout is release 1.4's, with the new tile merged into its GDS.
+* Sign-off configurations ``wfsa_tile_eco`` and ``wfsa_top_eco`` hold the
+  ECO to release 1.4's databases with ``[frozen]`` tables.
+
+Every release 1.4 target is met again (run record Release 1.5 compares
+them), and ``signoff run --release`` passed both ECO configurations.
+
+=====================================  ===================  ==================
+Figure                                 ``wfsa_tile_eco``    ``wfsa_top_eco``
+=====================================  ===================  ==================
+Sign-off                               SIGNOFF PASS         SIGNOFF PASS
+Setup at SS, func                      +0.041 ns            +0.110 ns
+Hold at FF                             +0.0068 ns           +0.0090 ns
+Static IR drop at virus power, FF      0.186% (0.6%)        1.218% (1.8%)
+Virus power over the steady window     12.67 mW             288.3 mW
+Hold buffers                           553                  8,604
+Placed cells                           17,740               60,323
+=====================================  ===================  ==================
+
+Flat timing gives setup +37.5 ps and hold +6.8 ps, and a register skew of
+50.3 ps, as in release 1.4; the power ratio is 2.027 (2.029).
+
+The open items of release 1.4 stay open; the README lists them.
+
 Release 1.4
 -----------
 
@@ -255,6 +301,7 @@ From a clean clone, with the installed tools that the tool notes in
 
     make signoff THREADS=8
 
-It takes about an hour on 8 threads and ends with ``make handoff``.
+It takes about two hours on 8 threads, the release 1.5 ECO's part about
+one, and ends with the ECO's hand-off views in ``build/handoff-1.5``.
 ``signoff run signoff/NAME.toml --release --out DIR`` judges a level
 against the release bars afterwards.
