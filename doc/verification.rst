@@ -357,9 +357,27 @@ These ECO runs are part of ``make signoff``:
   which must be found not equivalent, and then with registers paired by
   name, whose diagnosis must list ``u_select.s1_weight`` bits 0, 1, 3 and 4
   among the failing points and not bits 2 and 5.
-  That paired run gives no verdict as a whole, since the layout's register
-  copies have no partner, and its list also holds twelve bits of
-  ``u_blend.s13_pair``.
+
+  That paired run gives no verdict as a whole, because 30 registers of the
+  reference have no partner: 22 that synthesis removed as unused (the three
+  low bits of each ``u_blend.s12_blend`` channel and bits 0 and 1 of both
+  ``s2_v_low`` registers) and 8 that the checker marks dead.
+  Its list holds twelve ``u_blend.s13_pair`` bits because the report keeps
+  only the first 16 failing points, and they come from registers paired
+  with the wrong bit, not from the weight change reaching stage 13, which
+  loads from the stage-12 registers alone.
+  We ran copies of that job once by hand on the release 1.5 build (they
+  are not part of ``make``).
+  The copy that reports every point lists 290, in which
+  eight of the nine ``u_blend.s12_blend`` points pair a bit of the
+  reference with another bit of the netlist (4 with 9, 7 with 10, 8 with
+  36, 34 with 35, and the reverse), and the 18 failing ``s13_pair`` bits
+  are exactly those whose rounding reads one of them (bits 0 to 9 and 22
+  to 29).
+  The same paired job lists no failing point when the data of the four
+  changed weight bits is cut to a new input in both designs, or when each
+  release's RTL is checked against its own final netlist, so the wrong
+  pairing appears only where the weights differ.
 * Scan shift runs on the ECO netlists with release 1.4's chain reports,
   so it also shows that the chains are unchanged.
 
