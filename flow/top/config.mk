@@ -97,7 +97,7 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
-TILE_GDS ?= $(PROJECT_DIR)/build/flow-tile/orfs/results/asap7/wfsa_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/eco-tile/orfs/results/asap7/wfsa_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -119,7 +119,7 @@ $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/2_1_floorplan.odb: $(TO
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_3_place_gp.odb: $(PROJECT_DIR)/flow/scan/stitch.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_4_place_resized.odb: $(TOP_FLOW_DIR)/scan_ports.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/4_1_cts.odb: $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl \
-    $(PROJECT_DIR)/flow/scan/order.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl
+    $(PROJECT_DIR)/flow/scan/order.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl $(TOP_FLOW_DIR)/port_clock.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.odb: $(TOP_FLOW_DIR)/pre_global_route.tcl $(TOP_FLOW_DIR)/pdn_rows.tcl \
-    $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl
+    $(TOP_FLOW_DIR)/tile_blockage.tcl $(TOP_FLOW_DIR)/grt_repair.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl $(TOP_FLOW_DIR)/hold_trim.tcl
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW_DIR)/hold_trim.tcl $(TOP_FLOW_DIR)/tree_constraints.tcl

@@ -36,6 +36,10 @@ if {[llength $::sram_clock_pins] != 66} {
 }
 puts "SRAM clock pins off the tree: [llength $::sram_clock_pins]"
 
+# PORT REGISTER ROOTS
+source [file join [file dirname [info script]] port_clock.tcl]
+port_clock::roots
+
 # TREE ARGUMENTS
 set tree_arguments [list \
     -buf_list $clock_buffers \

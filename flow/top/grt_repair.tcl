@@ -8,10 +8,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The database before the repair is kept for the port and hold traces.
+write_db $::env(RESULTS_DIR)/5_0_before_repair.odb
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 repair_timing_helper
 puts "cells added by timing repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+
+# HOLD BUFFER RECOVERY
+# Buffers put in at the tree stage that global routes no longer need go
+# out with the same margin as the repair's.
+source [file join [file dirname [info script]] hold_trim.tcl]
+set recovered [hold_recovery_candidates $::env(HOLD_SLACK_MARGIN)]
+if {[llength $recovered]} { remove_buffers {*}$recovered }
+puts "hold buffers recovered: [llength $recovered]"
+estimate_parasitics -global_routing
 
 global_route -start_incremental
 detailed_placement

@@ -92,3 +92,68 @@ proc hold_trim_least {cone spare} {
     foreach reached $cone { set least [expr {min($least, [dict get $spare $reached])}] }
     return $least
 }
+
+# HOLD BUFFER RECOVERY
+# A repair on one stage's parasitics leaves paths whose hold slack has grown
+# by the next stage, and it also buffers some branches that had slack to
+# spare. Every hold buffer is weighed here: it goes when each endpoint that
+# it reaches keeps at least hold_keep of hold at FF and at SS without its
+# delay at that corner. Each corner's slack is charged separately, so that
+# removals on shared paths add up.
+proc hold_recovery_slack {object corner} {
+    set pin [get_full_name $object]
+    set target [get_pins -quiet $pin]
+    if {![llength $target]} { set target [get_ports -quiet $pin] }
+    set paths [find_timing_paths -to $target -path_delay min -corner $corner -group_path_count 1]
+    if {![llength $paths]} { return "" }
+    get_property [lindex $paths 0] slack
+}
+
+proc hold_recovery_delay {name corner} {
+    with_output_to_variable path { report_checks -path_delay min -through [get_pins $name/Y] -corner $corner -digits 3 }
+    if {[regexp -line "^\\s*(\[-0-9.\]+)\\s+\[-0-9.\]+\\s+\[v^\]\\s+$name/Y\\s" $path -> delay]} { return $delay }
+    return ""
+}
+
+proc hold_recovery_candidates {hold_keep} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match hold* $name] && [string match BUF* [[$inst getMaster] getName]]} { lappend buffers $name }
+    }
+    set spare [dict create]
+    set removed {}
+    foreach name [lsort -dictionary $buffers] {
+        set reached [get_fanout -from [get_pins $name/Y] -endpoints_only]
+        if {![llength $reached] || [llength $reached] > 256} continue
+        set delays [dict create]
+        foreach corner {fast slow} {
+            set delay [hold_recovery_delay $name $corner]
+            if {$delay eq ""} break
+            dict set delays $corner $delay
+        }
+        if {[dict size $delays] != 2} continue
+        set fits 1
+        set cone {}
+        foreach object $reached {
+            set full [get_full_name $object]
+            lappend cone $full
+            foreach corner {fast slow} {
+                if {![dict exists $spare $full,$corner]} {
+                    set slack [hold_recovery_slack $object $corner]
+                    dict set spare $full,$corner [expr {$slack eq "" ? -1e9 : $slack - $hold_keep}]
+                }
+                if {[dict get $spare $full,$corner] < [dict get $delays $corner]} { set fits 0 }
+            }
+        }
+        if {!$fits} continue
+        foreach full $cone {
+            foreach corner {fast slow} {
+                dict set spare $full,$corner [expr {[dict get $spare $full,$corner] - [dict get $delays $corner]}]
+            }
+        }
+        lappend removed $name
+    }
+    puts "hold buffers weighed: [llength $buffers], can go: [llength $removed]"
+    return $removed
+}

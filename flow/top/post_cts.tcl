@@ -104,7 +104,7 @@ proc sram_clock::tree_nets {} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
-                if {![string match BUFx* [[$inst getMaster] getName]] || [string match sram_clock_tap_* [$inst getName]]} continue
+                if {![string match BUFx* [[$inst getMaster] getName]] || [string match *clock_* [$inst getName]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                 }
@@ -379,6 +379,10 @@ proc sram_clock::report {} {
     }
 }
 
+# PORT REGISTER CLOCKS
+port_clock::shift -placement
+port_clock::report
+
 sram_clock::build_chains $::sram_clock_pins
 estimate_parasitics -placement
 sram_clock::aim_chains -placement
@@ -406,6 +410,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING REPAIR
+# The database before the repair is kept for the port and hold traces.
+write_db $::env(RESULTS_DIR)/4_0_before_repair.odb
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 repair_timing_helper
@@ -418,3 +424,4 @@ report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+port_clock::report

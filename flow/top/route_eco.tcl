@@ -145,6 +145,31 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+# HOLD BUFFER RECOVERY
+# On extracted parasitics, every hold buffer that its endpoints can spare
+# while keeping 8 ps at FF and SS goes, and the joined nets are routed
+# again. With 5 ps, as the repair keeps, the new routes left 0.9 ps.
+global_route -start_incremental
+set recovered [hold_recovery_candidates 8]
+set touched {}
+foreach name $recovered {
+    foreach pin_name {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $name/$pin_name]]] }
+}
+if {[llength $recovered]} { remove_buffers {*}$recovered }
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "hold buffers recovered on the routed top: [llength $recovered]"
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_recover_drc.rpt -verbose 1
+read_extracted 5_2_route_recover
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
 # M7 BLOCKAGES
 # The blockages over the tiles only steer routing, and they overlap the
 # supply straps on M7, so they are taken out of the routed database.
