@@ -58,6 +58,7 @@ check-targets:
 	-$(call CHECK_LAYOUT,$(CHECK_TOP_DATABASE),$(CHECKS_BUILD)/targets/top)
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECKS_BUILD)/targets/tile.txt \
 	    --top-figures $(CHECKS_BUILD)/targets/top.txt --power-ratio $(CHECK_POWER_RATIO) --top-report $(CHECK_TOP_REPORT) \
+	    --top-power $(dir $(CHECK_POWER_RATIO))top.txt \
 	    $(if $(wildcard $(CHECK_ROUTED_TOP)),--skew-figures $(CHECK_SKEW_FIGURES)) --barred $(CHECK_BARRED) \
 	    | tee $(CHECKS_BUILD)/targets/result.txt
 
@@ -136,9 +137,14 @@ register_skew .*(not measured: no routed top|ps slow).*FAIL$$
 barred_tile .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 barred_top .* 1 of [0-9]+ instances \(1 HB1xp67_ASAP7_75t_R\).*FAIL$$
 hold_buffers .* [0-9]+ \([0-9]+ top \+ [0-9]+ x [0-9]+ tile\) .*FAIL$$
+top_hold_buffers .* [0-9]+ top hold buffers \(6_final.odb\) .*FAIL$$
+top_hold_inputs .* [0-9]+ of [0-9]+ fed from input ports \(6_final.odb\) .*FAIL$$
+top_hold_outputs .* [0-9]+ of [0-9]+ at output ports \(6_final.odb\) .*FAIL$$
+top_hold_scan_in .* [0-9]+ of [0-9]+ at scan inputs \(6_final.odb\) .*FAIL$$
 buffer_lead .*(not measured: no routed top|ps fast, .* ps slow).*FAIL$$
 top_cells .* [0-9]+ placed cells \(6_final.odb\) .*FAIL$$
 top_slvt .* [0-9.]+ % \(.*FAIL$$
+top_leakage .* leakage [0-9.]+ / [0-9.]+ uW, cell power [0-9.]+ / [0-9.]+ mW .*FAIL$$
 endef
 export CHECK_BAD_LINES
 
@@ -167,17 +173,26 @@ check-targets-bad:
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt --top-figures $(CHECK_BAD)/top.txt \
 	    --tile-netlist $(CHECK_BAD)/tile.v --top-netlist $(CHECK_BAD)/top.v --barred $(CHECK_BARRED) \
 	    --bench-report $(CHECK_BAD)/bench.json --top-ir-log $(CHECK_BAD)/ir_estimate.log --power-ratio $(CHECK_POWER_RATIO) \
-	    --skew-figures $(wildcard $(CHECK_SKEW_FIGURES)) \
+	    --top-power $(dir $(CHECK_POWER_RATIO))top.txt --skew-figures $(wildcard $(CHECK_SKEW_FIGURES)) \
 	    --limit utilization_pct=50 --limit power_ratio=100 --limit skew_ps=1 --limit hold_buffers=1000 \
-	    --limit buffer_lead_ps=1 --limit top_cells=1000 --limit top_slvt_pct=0.1 \
+	    --limit buffer_lead_ps=1 --limit top_cells=1000 --limit top_slvt_pct=0.1 --limit top_hold_buffers=0 \
+	    --limit top_hold_inputs=0 --limit top_hold_outputs=0 --limit top_hold_scan_in=0 --limit top_leakage_uw=1 \
 	    > $(CHECK_BAD)/result.txt; test $$? -eq 1
 	cat $(CHECK_BAD)/result.txt
 	echo "$$CHECK_BAD_LINES" | while read -r line; do \
 	    grep -qE "^$$line" $(CHECK_BAD)/result.txt || { echo "did not fail as expected: $$line"; exit 1; }; \
 	done
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt --top-figures $(CHECK_BAD)/top.txt \
-	    --power-ratio $(CHECK_BAD)/missing.json --only power_ratio > $(CHECK_BAD)/missing.txt; test $$? -eq 1
+	    --power-ratio $(CHECK_BAD)/missing.json --top-power $(CHECK_BAD)/missing_power.txt --only power_ratio top_leakage \
+	    > $(CHECK_BAD)/missing.txt; test $$? -eq 1
 	grep -E '^power_ratio .*power ratio result missing: .*FAIL$$' $(CHECK_BAD)/missing.txt
+	grep -E '^top_leakage .*top power table missing: .*FAIL$$' $(CHECK_BAD)/missing.txt
+	sed -E 's/^(workload top power Total \S+ \S+) \S+/\1 n\/a/' $(dir $(CHECK_POWER_RATIO))top.txt > $(CHECK_BAD)/power_unreadable.txt
+	grep -q '^workload top power Total .* n/a ' $(CHECK_BAD)/power_unreadable.txt
+	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECK_BAD)/tile.txt --top-figures $(CHECK_BAD)/top.txt \
+	    --power-ratio $(CHECK_POWER_RATIO) --top-power $(CHECK_BAD)/power_unreadable.txt --only top_leakage \
+	    > $(CHECK_BAD)/power_unreadable_result.txt; test $$? -eq 1
+	grep -E '^top_leakage .*not measured: workload top power Total .* is not a number .*FAIL$$' $(CHECK_BAD)/power_unreadable_result.txt
 	figure=$$(sed -nE 's/^hold_buffers .* ([0-9]+) \([0-9]+ top \+ .*/\1/p' $(CHECK_BAD)/result.txt) && test -n "$$figure" && \
 	$(CHECK_HOLD_JUDGE) --limit hold_buffers=$$figure > $(CHECK_BAD)/hold_at_bound.txt && \
 	{ $(CHECK_HOLD_JUDGE) --limit hold_buffers=$$((figure - 1)) > $(CHECK_BAD)/hold_over_bound.txt; test $$? -eq 1; }

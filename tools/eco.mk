@@ -72,7 +72,7 @@ eco-tile: eco-cones eco-tile-start
 # The ECO tile's views are written as the tile's own are: the layout set
 # from the flow's extraction, the hand-off set from sign-off's parasitics,
 # one corner a session.
-ECO_LEVELS = TILE_BUILD=$(ECO_TILE_BUILD) TOP_BUILD=$(ECO_TOP_BUILD)
+ECO_LEVELS = TILE_BUILD=$(ECO_TILE_BUILD)
 
 .PHONY: signoff-eco-tile eco-tile-views
 signoff-eco-tile: eco-tile
@@ -80,50 +80,6 @@ signoff-eco-tile: eco-tile
 
 eco-tile-views:
 	$(MAKE) --no-print-directory $(ECO_LEVELS) tile-layout-views tile-views
-
-# ECO TOP
-# The top's layout is release 1.4's. Its results folder holds copies of the
-# final database, netlist and parasitics, and the GDS is merged again with
-# the ECO tile's. The tile's abstract must be release 1.4's. The DEF is the
-# top's, read against that abstract and written again by OpenROAD, and it
-# must differ from release 1.4's in comment lines alone.
-ECO_TOP_BUILD := $(CURDIR)/build/eco-top
-ECO_TOP_WORK := $(ECO_TOP_BUILD)/orfs
-ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/wfsa_top/base
-ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/wfsa_top/base
-ECO_TOP_REPORTS := $(ECO_TOP_WORK)/reports/asap7/wfsa_top/base
-ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/tile
-ECO_TOP_FILES := 6_final.odb 6_final.v 6_final.spef 6_1_fill.sdc
-ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-               WORK_HOME=$(ECO_TOP_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-               TILE_VIEWS=$(ECO_TOP_VIEWS) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds CTS_LIMIT_ARGS="$(TOP_CTS_LIMITS)"
-
-.PHONY: eco-top-start eco-top-layout
-eco-top-start:
-	for file in $(ECO_TOP_FILES); do test -s $(TOP_RESULTS)/$$file || { echo "missing $(TOP_RESULTS)/$$file"; exit 1; }; done
-	test -s $(ECO_TILE_RESULTS)/6_final.gds
-	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS) $(ECO_TOP_VIEWS)
-	for file in $(ECO_TOP_FILES); do $(call ECO_COPY,$(TOP_RESULTS)/$$file,$(ECO_TOP_RESULTS)/$$file); done
-	for view in $(addprefix $(ECO_TILE_BUILD)/layout-views/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib); do \
-	    $(call ECO_COPY,$$view,$(ECO_TOP_VIEWS)/$$(basename $$view)) || exit 1; \
-	done
-	cmp $(ECO_TOP_VIEWS)/wfsa_tile.lef $(TOP_VIEWS)/wfsa_tile.lef
-	$(ECO_TOP_FLOW) OPENROAD_EXE=$(PICTURE_TOOL) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_def.tcl RUN_LOG_NAME_STEM=6_eco_def \
-	    ECO_TOP_START_DEF=$(TOP_FINAL_DEF) ECO_TOP_DEF=$(ECO_TOP_RESULTS)/6_final.def.new
-	diff <(grep -v '^#' $(TOP_FINAL_DEF)) <(grep -v '^#' $(ECO_TOP_RESULTS)/6_final.def.new)
-	$(call ECO_COPY,$(ECO_TOP_RESULTS)/6_final.def.new,$(ECO_TOP_RESULTS)/6_final.def)
-	rm $(ECO_TOP_RESULTS)/6_final.def.new
-
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/wfsa_tile.lef
-	$(ECO_TOP_FLOW) do-gds
-	test -s $@
-
-eco-top-layout: eco-top-start
-	$(MAKE) --no-print-directory $(ECO_TOP_RESULTS)/6_final.gds
-
-.PHONY: signoff-eco-top
-signoff-eco-top: eco-top-layout
-	signoff run signoff/wfsa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TOP_BUILD)/signoff
 
 # ECO EQUIVALENCE
 # The ECO's final tile netlist against the patched RTL, as the tile's
@@ -155,9 +111,9 @@ eco-equivalence:
 	cd $$(realpath $(ECO_EQUIVALENCE)) && $(EQUIVALENCE_TOOL) --config job.yaml
 
 # Release 1.4's final tile against the patched RTL must fail. The same job
-# with registers paired by name then lists the changed s1_weight bits among
-# its failing points, and not the unchanged ones. That run cannot pass as a
-# whole, since the layout's register copies have no partner.
+# with registers paired then lists the changed s1_weight bits among its
+# failing points, and not the unchanged ones. That run cannot pass as a
+# whole, since registers that synthesis removed have no partner.
 ECO_CHANGED_BITS := $(foreach bit,0 1 3 4,u_select.s1_weight[$(bit)]$$_DFF_P_)
 ECO_UNCHANGED_BITS := $(foreach bit,2 5,u_select.s1_weight[$(bit)]$$_DFF_P_)
 
@@ -176,31 +132,6 @@ eco-equivalence-bad:
 	python3 tools/eqcheck_points.py $(ECO_EQUIVALENCE)/report.json --failing $(foreach bit,$(ECO_CHANGED_BITS),'$(bit)') \
 	    > $(ECO_EQUIVALENCE)-bad/on_equal.txt; test $$? -eq 1
 	grep -E '^eqcheck points: FAIL' $(ECO_EQUIVALENCE)-bad/on_equal.txt
-
-# ECO CHECKS
-# The project's own scripts on release 1.5, through the same targets as for
-# release 1.4, with every build folder moved to the ECO's. The floorplan
-# check is release 1.4's, since [frozen] keeps the outline, pins and
-# placement. The scan chains are release 1.4's reports, so scan shift on
-# the ECO netlists shows that they did not change.
-ECO_CHECKS_BUILD := build/eco-checks
-ECO_BENCH_REPORT := build/signoff/ci-top-eco/report.json
-ECO_CHECK_SETTINGS = $(ECO_LEVELS) CHECKS_BUILD=$(ECO_CHECKS_BUILD) POWER_BUILD=build/eco-power SCAN_BUILD=build/eco-scan \
-                     HANDOFF=build/handoff-1.5 POWER_DESIGN=designs/wfsa_top_eco.json RESET_DESIGN=designs/wfsa_top_eco.json \
-                     CHECK_FLOORPLAN_LOG=$(TILE_LOGS)/check_floorplan.log CHECK_BENCH_REPORT=$(ECO_BENCH_REPORT) \
-                     CHECK_DESIGN_ARGS="--tile-design designs/wfsa_tile_eco.json --tile-rtl $(ECO_SRC)/rtl/wfsa_tile.sv" \
-                     SCAN_TILE_CHAINS=$(TILE_REPORTS_DIR)/4_scan_chains.rpt SCAN_TOP_CHAINS=$(TOP_REPORTS)/4_scan_chains.rpt
-ECO_CHECK_TARGETS := scan-shift reset-xcheck power-ratio virus-activity flat-timing check-targets handoff
-
-.PHONY: bench-top-eco eco-checks signoff-eco
-bench-top-eco: eco-src
-	signoff run signoff/wfsa_top_eco.toml --only lock,design,bench,coverage,mutants --out $(dir $(ECO_BENCH_REPORT)) -j $(THREADS)
-
-eco-checks: bench-top-eco
-	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $(ECO_CHECK_TARGETS)
-
-# Release 1.5 from release 1.4's layouts, as make signoff runs it.
-signoff-eco: signoff-eco-tile eco-tile-views signoff-eco-top eco-checks eco-equivalence eco-equivalence-bad eco-bench-gate eco-bench-bad
 
 # ECO BENCH IN CI
 # The patched sources, design files and bench, judged by sign-off on the

@@ -15,9 +15,14 @@ PICTURE_TOOL ?= openroad
 # The top's tree spans the die, so its skew bound is wider than the tile's.
 TOP_CTS_LIMITS := -max_skew 80 -max_slew 55
 
+# The top takes release 1.5's ECO tile: its layout views, written from the
+# flow's extraction of the ECO's routed tile, and its GDS.
+TOP_TILE_BUILD := build/eco-tile
+TOP_TILE_GDS := $(CURDIR)/$(TOP_TILE_BUILD)/orfs/results/asap7/wfsa_tile/base/6_final.gds
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
            WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) TILE_VIEWS=$(TOP_VIEWS) \
-           CTS_LIMIT_ARGS="$(TOP_CTS_LIMITS)"
+           TILE_GDS=$(TOP_TILE_GDS) CTS_LIMIT_ARGS="$(TOP_CTS_LIMITS)"
 
 # As for the tile, the flow's own synthesis never runs.
 TOP_STAGES = $(TOP_FLOW) -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -30,7 +35,7 @@ TOP_SETTINGS := DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES TECH_LEF SC_LE
 # taken once all four are there. Until then the abstract, one timing view a
 # corner and the tile's power come from the placed tile, which is only read.
 TILE_INPUTS = TILE_RESULTS=$(TILE_RESULTS) TILE_SDC=$(CURDIR)/$(TILE_SDC)
-TILE_HANDOFF = $(addprefix $(TILE_LAYOUT_VIEWS)/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib)
+TILE_HANDOFF = $(addprefix $(TOP_TILE_BUILD)/layout-views/wfsa_tile,.lef _slow.lib _typical.lib _fast.lib)
 
 .PHONY: top-views
 top-views: tile-place
