@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import hashlib
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -21,11 +22,16 @@ LIMITS = {
     "ir_power_scale": 1.25,
     "skew_ps": 100.0,
     "barred_cells": 0,
-    "hold_buffers": 23800,
     "buffer_lead_ps": 100.0,
-    # Project targets for release 1.4, not the specification's
-    "top_cells": 64000,
+    # Project targets for release 1.6, not the specification's
+    "hold_buffers": 6500,
+    "top_hold_buffers": 2000,
+    "top_hold_inputs": 600,
+    "top_hold_outputs": 100,
+    "top_hold_scan_in": 300,
+    "top_cells": 56000,
     "top_slvt_pct": 3.0,
+    "top_leakage_uw": 60.0,
 }
 
 
@@ -325,6 +331,41 @@ def top_slvt(args, limits):
     return measured, share <= limits["top_slvt_pct"]
 
 
+# TOP LEAKAGE
+# Cell power is the Total group less the Macro group, as in the power ratio.
+# Leakage depends on the state that the cells are held in, so the larger of
+# the two runs is judged.
+POWER_RUNS = ("workload", "virus")
+POWER_LINE = re.compile(r"^(\w+) top power (Total|Macro) (\S+) (\S+) (\S+) (\S+)$", re.M)
+
+
+def top_leakage(args, limits):
+    text = read_text(args.top_power, "top power table")
+    groups = {}
+    for run, group, *values in POWER_LINE.findall(text):
+        try:
+            watts = [float(value) for value in values]
+        except ValueError:
+            watts = []
+        if len(watts) != 4 or not all(math.isfinite(value) for value in watts):
+            raise Unmeasured(f"not measured: {run} top power {group} in {short(args.top_power)} is not a number")
+        groups[run, group] = watts
+    leakage = {}
+    power = {}
+    for run in POWER_RUNS:
+        for group in ("Total", "Macro"):
+            if (run, group) not in groups:
+                raise Unmeasured(f"not measured: no {run} top power {group} line in {short(args.top_power)}")
+        total, macro = groups[run, "Total"], groups[run, "Macro"]
+        leakage[run] = 1e6 * (total[2] - macro[2])
+        power[run] = 1e3 * (total[3] - macro[3])
+        if leakage[run] < 0 or power[run] < 0:
+            raise Unmeasured(f"not measured: the {run} run's Macro group exceeds its Total in {short(args.top_power)}")
+    measured = (f"leakage {leakage['workload']:.1f} / {leakage['virus']:.1f} uW, "
+                f"cell power {power['workload']:.1f} / {power['virus']:.1f} mW (workload / virus)")
+    return measured, max(leakage.values()) <= limits["top_leakage_uw"]
+
+
 # BARRED CELLS
 # Instances in a level's final netlist whose cell matches one of the flow's
 # barred patterns.
@@ -386,6 +427,26 @@ def hold_buffers(args, limits):
     return measured, total <= limits["hold_buffers"]
 
 
+# The top's own hold buffers, all or those that the census puts in one
+# class. A non-buffer named like them fails every class.
+def top_hold(args, limits, limit, name, text):
+    what = "top layout figures"
+    figures, buffers, others, cells = hold_level(args.top_figures, "top")
+    database = short(figure(figures, "database", what))
+    if name:
+        if "hold_census_error" in figures:
+            raise Unmeasured(f"not measured: hold buffer census failed: {figures['hold_census_error']}")
+        count = int(number(figures, name, what))
+        measured = f"{count} of {buffers} {text} ({database})"
+    else:
+        count = buffers
+        measured = f"{count} {text} ({database})"
+    if others:
+        shown = " ".join(sorted(set(cells))[:3])
+        return measured + f", not buffers: {others} ({shown})", False
+    return measured, count <= limits[limit]
+
+
 TARGETS = [
     ("tile_utilization", lambda l: f"{l['utilization_pct']:g} +- {l['utilization_band_pct']:g} %", tile_utilization),
     ("tile_channels", lambda l: f"0 to {l['channel_um']:g} um", tile_channels),
@@ -402,10 +463,19 @@ TARGETS = [
      lambda args, limits: barred_cells(args, limits, args.tile_netlist, "tile")),
     ("barred_top", lambda l: f"at most {l['barred_cells']:g} cells",
      lambda args, limits: barred_cells(args, limits, args.top_netlist, "top")),
-    ("hold_buffers", lambda l: f"at most {l['hold_buffers']:g} on the die", hold_buffers),
+    ("hold_buffers", lambda l: f"1.6: at most {l['hold_buffers']:g} on die", hold_buffers),
+    ("top_hold_buffers", lambda l: f"1.6: at most {l['top_hold_buffers']:g}",
+     lambda args, limits: top_hold(args, limits, "top_hold_buffers", None, "top hold buffers")),
+    ("top_hold_inputs", lambda l: f"1.6: at most {l['top_hold_inputs']:g}",
+     lambda args, limits: top_hold(args, limits, "top_hold_inputs", "hold_from_input_ports", "fed from input ports")),
+    ("top_hold_outputs", lambda l: f"1.6: at most {l['top_hold_outputs']:g}",
+     lambda args, limits: top_hold(args, limits, "top_hold_outputs", "hold_at_output_ports", "at output ports")),
+    ("top_hold_scan_in", lambda l: f"1.6: at most {l['top_hold_scan_in']:g}",
+     lambda args, limits: top_hold(args, limits, "top_hold_scan_in", "hold_at_scan_inputs", "at scan inputs")),
     ("buffer_lead", lambda l: f"at most {l['buffer_lead_ps']:g} ps", buffer_clock_lead),
-    ("top_cells", lambda l: f"1.4: at most {l['top_cells']:g}", top_cells),
-    ("top_slvt", lambda l: f"1.4: at most {l['top_slvt_pct']:g} %", top_slvt),
+    ("top_cells", lambda l: f"1.6: at most {l['top_cells']:g}", top_cells),
+    ("top_slvt", lambda l: f"1.6: at most {l['top_slvt_pct']:g} %", top_slvt),
+    ("top_leakage", lambda l: f"1.6: at most {l['top_leakage_uw']:g} uW at FF", top_leakage),
 ]
 
 
@@ -429,6 +499,7 @@ def main():
     parser.add_argument("--tile-design", default="designs/wfsa_tile.json")
     parser.add_argument("--bench-report", required=True)
     parser.add_argument("--power-ratio", required=True)
+    parser.add_argument("--top-power", default="", help="the power ratio's table of the top's power groups")
     parser.add_argument("--tile-report", required=True)
     parser.add_argument("--top-report", default="")
     parser.add_argument("--top-ir-log", required=True)

@@ -56,21 +56,46 @@ figure slvt_cells $slvt_cells
 # at global route and in the routed ECO alike, so the name finds them all.
 # An instance so named that is not a buffer is listed by its cell.
 set hold_names [expr {[info exists ::env(CHECK_HOLD_NAMES)] ? $::env(CHECK_HOLD_NAMES) : "hold*"}]
-set hold_buffers 0
+set hold_buffers {}
 set hold_others {}
 foreach inst [$block getInsts] {
     if {![string match $hold_names [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
-        incr hold_buffers
+        lappend hold_buffers $inst
     } else {
         lappend hold_others $master
     }
 }
 figure hold_names $hold_names
-figure hold_buffers $hold_buffers
+figure hold_buffers [llength $hold_buffers]
 figure hold_other_instances [llength $hold_others]
 figure hold_other_cells [lsort -unique $hold_others]
+
+# HOLD BUFFERS BY PIN
+# Traced through buffers by the census procs. The census script runs on its
+# own when HOLD_DATABASE is set, so that is cleared before it is sourced. A
+# failed trace leaves its message in place of the three counts.
+unset -nocomplain ::env(HOLD_DATABASE)
+source [file join [file dirname [info script]] hold_census.tcl]
+
+set hold_from_inputs 0
+set hold_at_outputs 0
+set hold_at_scan 0
+if {[catch {
+    foreach inst $hold_buffers {
+        if {[lindex [driver_pin $inst] 0] eq "input_port"} { incr hold_from_inputs }
+        set kinds [lmap pair [sinks $inst] { lindex $pair 0 }]
+        if {"output_port" in $kinds || "scan_out_port" in $kinds} { incr hold_at_outputs }
+        if {"scan_input" in $kinds} { incr hold_at_scan }
+    }
+} message]} {
+    figure hold_census_error [string map {"\n" " " "\t" " "} $message]
+} else {
+    figure hold_from_input_ports $hold_from_inputs
+    figure hold_at_output_ports $hold_at_outputs
+    figure hold_at_scan_inputs $hold_at_scan
+}
 
 # TILE CHANNELS
 # Tiles whose spans in y overlap form one row. Gaps are measured between
