@@ -334,24 +334,39 @@ eco-src:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks, for release 1.4 and then for the release 1.5 ECO on
-# its layouts. It runs outside CI. SIGNOFF_FLAGS passes options to every
-# whole run, for example --record after a change that moves a recorded
-# figure, or --release.
+# project's own checks on the shipped pair: release 1.4's tile, the release
+# 1.5 ECO on it, and the release 1.6 top laid out around the ECO tile. It
+# runs outside CI. SIGNOFF_FLAGS passes options to every whole run, for
+# example --record after a change that moves a recorded figure, or
+# --release.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top scan-shift reset-xcheck power-ratio virus-activity check-floorplan bench-top flat-timing check-targets \
-         handoff signoff-eco
+.PHONY: signoff signoff-tile signoff-top shipped-checks
+signoff: signoff-tile signoff-eco-tile eco-tile-views signoff-top check-floorplan bench-top shipped-checks \
+         eco-equivalence eco-equivalence-bad eco-bench-gate eco-bench-bad
 
 signoff-tile: tile-final tile-sources tile-layout-views
 	signoff run signoff/wfsa_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
 
-# The GDS is streamed from the final DEF by its own target.
-signoff-top: signoff-tile macro-views
-	$(MAKE) --no-print-directory tile-views
+# The top takes the ECO tile's views. The GDS is streamed from the final
+# DEF by its own target.
+signoff-top: macro-views
+	test -s $(ECO_TILE_BUILD)/views/wfsa_tile.lef || { echo "no ECO tile views: run make signoff-eco-tile eco-tile-views"; exit 1; }
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/wfsa_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
+
+# The own checks see the ECO tile as the tile: its build folder, design
+# files and patched RTL. The floorplan check is the tile's own, since the
+# ECO keeps the outline, pins and placement, and the tile's chains are
+# release 1.4's, which the ECO did not touch.
+SHIPPED_SETTINGS = TILE_BUILD=$(ECO_TILE_BUILD) POWER_DESIGN=designs/wfsa_top_eco.json RESET_DESIGN=designs/wfsa_top_eco.json \
+                   CHECK_FLOORPLAN_LOG=$(TILE_LOGS)/check_floorplan.log \
+                   CHECK_DESIGN_ARGS="--tile-design designs/wfsa_tile_eco.json --tile-rtl $(ECO_SRC)/rtl/wfsa_tile.sv" \
+                   SCAN_TILE_CHAINS=$(TILE_REPORTS_DIR)/4_scan_chains.rpt
+SHIPPED_CHECKS := scan-shift reset-xcheck power-ratio virus-activity flat-timing check-targets handoff
+
+shipped-checks: eco-src
+	$(MAKE) --no-print-directory $(SHIPPED_SETTINGS) $(SHIPPED_CHECKS)
 
 # FLOORPLAN PICTURE
 # The routed top for the README: macros, cell density, clock tree and hold
@@ -489,7 +504,7 @@ TOP_SYNTH_NETLIST ?= $(TOP_SYNTH)/wfsa_top.v
 ci:
 	scripts/ci.sh
 
-bench-top:
+bench-top: eco-src
 	signoff run signoff/wfsa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top -j $(THREADS)
 
 bench-tile:
@@ -513,7 +528,7 @@ early-tile: $(TILE_PLACED_DEF)
 # says so in a note.
 EARLY_TILE_VIEWS = $(if $(wildcard $(TOP_VIEWS)/wfsa_tile_typical.lib),-D tile_views=$(patsubst $(CURDIR)/%,%,$(TOP_VIEWS)))
 
-early-top: top-place macro-views
+early-top: top-place macro-views eco-src
 	signoff run signoff/wfsa_top.toml --early $(TOP_PLACED_DEF) --out build/signoff/wfsa_top.early -j $(THREADS) $(EARLY_TILE_VIEWS)
 
 # CLEAN

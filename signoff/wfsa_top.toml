@@ -1,16 +1,15 @@
 include = ["signoff/wfsa_top.limits.toml", "signoff/wfsa_top.sources.toml"]
-design = "design.json"
+design = "designs/wfsa_top_eco.json"
 
 # The top holds about 68,000 cells of its own, eight tiles and 34 SRAMs.
 patience = 3
 
-# The routed tile's views. An early run points this at the views written
-# from the placed tile. A trial layout of the top can be judged with its own
-# results folder.
+# The tile is release 1.5's ECO tile, with its views and sign-off. A trial
+# layout of the top can be judged with its own results folder.
 [vars]
-tile_views = "build/flow-tile/views"
+tile_views = "build/eco-tile/views"
 top_results = "build/flow-top/orfs/results/asap7/wfsa_top/base"
-tile_signoff = "build/flow-tile/signoff"
+tile_signoff = "build/eco-tile/signoff"
 
 [files]
 synth = "build/flow-top/synth/wfsa_top.v"
@@ -25,6 +24,27 @@ sdc = ["flow/constraints/wfsa_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/wfsa_top_shift.sdc"]
+
+# PORT REGISTER CLOCKS
+# The registers that the span, fill, composition and pix_ready inputs reach
+# are clocked ahead of the register mean, by about 30 ps at FF and at most
+# 60 ps at SS (16 ps and 40 ps for pix_ready), so that their ports meet
+# hold without buffers (implementation plan, section Port register clocks).
+[[timing.offset]]
+name = ["u_fill.in_data*", "u_fill.in_addr*", "u_fill.in_keep*", "u_fill.in_valid*"]
+reason = "fill port registers, clocked ahead of the mean so that the fill inputs' zero minimum delay at the mean meets hold at FF"
+
+[[timing.offset]]
+name = ["u_comp.south_stage*"]
+reason = "composition bus's first stage, clocked ahead of the mean so that comp_in's zero minimum delay at the mean meets hold at FF"
+
+[[timing.offset]]
+name = ["u_dispatch.queue*", "u_dispatch.span_ready*"]
+reason = "span port registers, clocked ahead of the mean so that the span inputs' zero minimum delay at the mean meets hold at FF"
+
+[[timing.offset]]
+name = ["u_collect.read_ptr*", "u_collect.pix_valid*", "u_collect.pop_q*"]
+reason = "registers that pix_ready reaches, clocked ahead of the mean so that its zero minimum delay at the mean meets hold at FF"
 
 # MACROS
 # The memories' Liberty views are run-time copies with their timing unchanged
@@ -49,7 +69,7 @@ lib = { slow = "build/macro-views/fakeram7_128x64.lib", typical = "build/macro-v
 name = "wfsa_tile"
 report = "$tile_signoff/report.json"
 lef = "$tile_views/wfsa_tile.lef"
-gds = "build/flow-tile/orfs/results/asap7/wfsa_tile/base/6_final.gds"
+gds = "build/eco-tile/orfs/results/asap7/wfsa_tile/base/6_final.gds"
 lib = { slow = "$tile_views/wfsa_tile_slow.lib", typical = "$tile_views/wfsa_tile_typical.lib", fast = "$tile_views/wfsa_tile_fast.lib" }
 
 # UNREAD INPUTS
