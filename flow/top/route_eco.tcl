@@ -147,10 +147,15 @@ report_check_types -max_slew -max_capacitance -violators
 
 # HOLD BUFFER RECOVERY
 # On extracted parasitics, every hold buffer that its endpoints can spare
-# while keeping 8 ps at FF and SS goes, and the joined nets are routed
-# again. With 5 ps, as the repair keeps, the new routes left 0.9 ps.
+# while keeping the repair's 5 ps at FF and SS goes, and the joined nets are
+# routed again. The repair is not run again afterwards: it prices wires a
+# little worse than the timer, and after such a recovery it put back 1,995
+# of 2,303 buffers with a 4 ps margin, most on endpoints that kept more.
+# An endpoint that the new routes leave under 2.5 ps gets one buffer of its
+# own instead, which sign-off's extraction, about 2 ps less kind to hold
+# than the flow's, leaves positive.
 global_route -start_incremental
-set recovered [hold_recovery_candidates 8]
+set recovered [hold_recovery_candidates 5]
 set touched {}
 foreach name $recovered {
     foreach pin_name {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $name/$pin_name]]] }
@@ -165,6 +170,30 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_recover_drc.rpt -verbose 1
 read_extracted 5_2_route_recover
+report_worst_slack -min -digits 3
+
+set short {}
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 2.5 -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[llength [get_pins -quiet [get_full_name $pin]]]} { lappend short [get_full_name $pin] }
+    }
+}
+set short [lsort -unique $short]
+puts "endpoints under 2.5 ps of hold after the recovery: [llength $short]"
+if {[llength $short]} {
+    global_route -start_incremental
+    set index 0
+    foreach name $short {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+            -buffer_name hold_recovery_$index -net_name hold_recovery_$index
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -verbose 1
+    read_extracted 5_2_route_hold
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
