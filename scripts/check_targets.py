@@ -489,6 +489,21 @@ def parse_limit(text):
         raise argparse.ArgumentTypeError(f"{text}: not a number")
 
 
+def read_pending(path):
+    """Rows of the pending list whose key names no sign-off check, by key."""
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            if not reason.strip():
+                raise SystemExit(f"check targets: FAIL: {path}:{number}: a pending row without its reason")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Targets that sign-off does not measure, one line each.")
     parser.add_argument("--root", default=".", help="checkout that the sign-off reports' inputs are relative to")
@@ -511,6 +526,7 @@ def main():
     parser.add_argument("--barred", nargs="*", default=[], help="cell name patterns that no final netlist may hold, separated by spaces")
     parser.add_argument("--limit", type=parse_limit, action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--only", nargs="*", default=[], help="targets to judge, all by default")
+    parser.add_argument("--pending", default="", help="the pending list, whose rows keyed by a target's name hold its miss open")
     args = parser.parse_args()
 
     limits = dict(LIMITS)
@@ -519,22 +535,37 @@ def main():
     if unknown:
         parser.error(f"no target {', '.join(sorted(unknown))}")
 
+    pending = read_pending(args.pending) if args.pending else {}
     failed = 0
     judged = 0
+    held_open = 0
     print(f"{'target':<17} {'limit':<24} {'measured':<70} result")
     for name, limit_text, check in TARGETS:
         if args.only and name not in args.only:
             continue
         judged += 1
+        measured_at_all = True
         try:
             measured, passes = check(args, limits)
         except Unmeasured as reason:
-            measured, passes = str(reason), False
+            measured, passes, measured_at_all = str(reason), False, False
         except (KeyError, ValueError, TypeError, OSError, ZeroDivisionError) as error:
-            measured, passes = f"unreadable input: {error!r}", False
+            measured, passes, measured_at_all = f"unreadable input: {error!r}", False, False
+        # A listed miss stays open; a listed target that is met, or that
+        # could not be measured, fails.
+        result = "PASS" if passes else "FAIL"
+        if name in pending:
+            if passes:
+                measured += ", met but listed as pending"
+                result = "FAIL"
+                passes = False
+            elif measured_at_all:
+                result = "OPEN"
+                passes = True
+                held_open += 1
         failed += not passes
-        print(f"{name:<17} {limit_text(limits):<24} {measured:<70} {'PASS' if passes else 'FAIL'}")
-    print(f"check targets: {failed} of {judged} failed")
+        print(f"{name:<17} {limit_text(limits):<24} {measured:<70} {result}")
+    print(f"check targets: {failed} of {judged} failed, {held_open} open on the pending list")
     return 1 if failed else 0
 
 
