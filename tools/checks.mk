@@ -58,7 +58,7 @@ check-targets:
 	-$(call CHECK_LAYOUT,$(CHECK_TOP_DATABASE),$(CHECKS_BUILD)/targets/top)
 	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECKS_BUILD)/targets/tile.txt \
 	    --top-figures $(CHECKS_BUILD)/targets/top.txt --power-ratio $(CHECK_POWER_RATIO) --top-report $(CHECK_TOP_REPORT) \
-	    --top-power $(dir $(CHECK_POWER_RATIO))top.txt \
+	    --top-power $(dir $(CHECK_POWER_RATIO))top.txt --pending signoff/pending \
 	    $(if $(wildcard $(CHECK_ROUTED_TOP)),--skew-figures $(CHECK_SKEW_FIGURES)) --barred $(CHECK_BARRED) \
 	    | tee $(CHECKS_BUILD)/targets/result.txt
 
@@ -203,6 +203,13 @@ check-targets-bad:
 	grep -E '^hold_buffers .*, not buffers: [1-9][0-9]* tile, 0 top .*FAIL$$' $(CHECK_BAD)/hold_not_buffers.txt
 	$(CHECK_HOLD_JUDGE) --top-figures $(CHECK_BAD)/top/missing.txt > $(CHECK_BAD)/hold_missing.txt; test $$? -eq 1
 	grep -E '^hold_buffers .*top layout figures missing: .*FAIL$$' $(CHECK_BAD)/hold_missing.txt
+	test -s $(CHECKS_BUILD)/targets/top.txt || { echo "run make check-targets first"; exit 1; }
+	printf 'top_cells    a miss held open\ntop_slvt     a target that is met\n' > $(CHECK_BAD)/pending
+	python3 scripts/check_targets.py $(CHECK_INPUTS) --tile-figures $(CHECKS_BUILD)/targets/tile.txt --top-figures $(CHECKS_BUILD)/targets/top.txt \
+	    --power-ratio $(CHECK_POWER_RATIO) --only top_cells top_slvt --limit top_cells=1000 --pending $(CHECK_BAD)/pending \
+	    > $(CHECK_BAD)/pending.txt; test $$? -eq 1
+	grep -E '^top_cells .*OPEN$$' $(CHECK_BAD)/pending.txt
+	grep -E '^top_slvt .*met but listed as pending +FAIL$$' $(CHECK_BAD)/pending.txt
 
 # HOLD CENSUS
 # Every hold buffer in each level's stage databases, by the pins that it
