@@ -7,6 +7,9 @@ Each row below is a fault that was shown with a failing case, the change
 that followed, and the test or run that covers it.
 Rows R1 to R10 come from the first round on the plan, and rows S1 to S4 from
 a second round on the plan and requirements.
+Rows P1 to P6 come from a round on the port register clocks of release 1.6
+(implementation plan, sections Port register clocks and Scan), worked from
+the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +173,62 @@ a second round on the plan and requirements.
        every reserved pair.
      - Bench run ``test=backpressure`` with long output stalls; the tile's
        latency and queue-overflow assertions.
+   * - P1
+     - About 1,160 port registers lead the mean by 35 ps at FF and up to
+       60 ps at SS, beyond the port skew rule of 30 ps on the mean, and
+       the architecture counts port timing from the port registers' mean,
+       which the leads would move about 18 ps earlier at FF.
+     - high
+     - None to the design. Sign-off's port budgets count from the mean of
+       every register of the clock, which the 1,159 leading registers move
+       by under 4 ps, and the four groups are listed as registers clocked
+       apart for pin timing, with their reason. The other port registers
+       stay within 15 ps of the mean at every corner.
+     - Sign-off's clocks check (port skew of the 997 other port registers,
+       15.0 ps at SS) and slack check; run record Release 1.6.
+   * - P2
+     - With a lead of about 29 ps the worst port bits stay 13 to 35 ps short
+       of hold, and the fill stage's next registers, which kept 27 ps, lose
+       the lead, so the hold buffers would move rather than go.
+     - high
+     - The leads are kept, and every hold buffer that a later stage no
+       longer needs is recovered. The census counts the buffers by the
+       pins that they serve.
+     - ``make hold-census`` on the trial and release layouts (run record
+       Release 1.6, section Census).
+   * - P3
+     - The latest tile register 30.5 ps after the mean at SS, a 60 ps lead
+       and 10 ps of spread give 100.5 ps of register skew.
+     - medium
+     - The bound of 60 ps is on the group's latest register at SS, so the
+       spread lies inside it, and the skew is measured rather than
+       summed.
+     - Flat timing's register skew at both corners (``make flat-timing``,
+       limit 100 ps): 86.6 ps at SS and 57.1 ps at FF on the trial layout.
+   * - P4
+     - ``span_ready`` and ``pix_valid`` are driven by registers of the
+       span and ``pix_ready`` groups, so those two outputs launch early and
+       lose the lead from their output hold at FF.
+     - medium
+     - Their output hold is repaired like any other endpoint.
+     - Sign-off's slack check (output hold in both modes at FF); the
+       census of output-port hold buffers.
+   * - P5
+     - A scan hop from a group register to a register at the mean, or into
+       a tile's chain, loses the lead and about 12 ps of derate, about
+       27 ps short at FF in both modes, and the tile's ``scan_in`` minimum
+       assumes at most 15 ps between driver and tile.
+     - medium
+     - The hops are repaired with hold buffers, one at 369 of the 431
+       buffered hops of the trial layout, where a lockup latch would cost
+       more area. Flat timing judges the hops into the tiles.
+     - Flat timing in shift mode at FF (hold across tile edges), sign-off's
+       hold in shift mode, and ``make scan-shift`` on the final netlist.
+   * - P6
+     - The plan gives a 35 ps lead at FF in its table and "near 30 ps" in
+       its text, 65 and 66 ps for the same shortfall, and 20 ps for
+       ``pix_ready`` where the layout reaches 16 ps.
+     - low
+     - One set of figures in the plan and the sign-off configuration: the
+       aims, and the leads that the layout reaches, quoted from its run.
+     - Run record Release 1.6; the flow's port clock report.

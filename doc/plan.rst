@@ -330,6 +330,87 @@ estimated.
 The layout reads the constraints again before each repair, so that the
 ports are repaired against the reference that sign-off will pick.
 
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+An input's minimum delay of 0 counts from the register nearest the mean
+arrival, so a port register clocked at the mean misses hold at FF.
+The data leave at the reference register's early arrival and pass the
+input buffer (about 15 ps), while the port register's clock arrives late and
+the check adds 10 ps of uncertainty and about 7 ps of hold time.
+With the tree at about 300 ps at FF, the 5% derates on the two clock paths
+take about 30 ps, and no common path is credited against an input delay's
+reference.
+A register at the mean is therefore about 32 ps short, and up to 66 ps
+where the reference runs early and the register late (run record Hold
+buffers of release 1.5's top by cause).
+A lead of ``x`` on the mean gives back about ``1.05 x``.
+
+The lead is bounded by the register skew across tiles and top, at most
+100 ps at both corners with every register counted.
+In release 1.5's flat timing the latest tile register ran 30.5 ps after the
+top's register mean at SS and 26.9 ps at FF, so no register may lead the
+mean by more than about 69 ps at SS or 73 ps at FF.
+A lead built from tree buffers is about 1.8 times larger at SS than at FF,
+so SS binds.
+We keep about 10 ps of that for the drift to the routed top, and bound each
+group's latest register at 60 ps ahead of the mean at SS.
+The layout aims each group's mean lead at FF and stops at the bound.
+
+=================================  ===========  ==============  ===================
+Group (registers)                  Aim at FF    Bound at SS     Hold short at mean
+=================================  ===========  ==============  ===================
+``fill`` (535)                     35 ps        60 ps           up to 59 ps
+``comp_in`` (512)                  35 ps        60 ps           up to 66 ps
+``span`` (78)                      35 ps        60 ps           up to 44 ps
+``pix_ready`` (34)                 20 ps        40 ps           up to 21 ps
+=================================  ===========  ==============  ===================
+
+The bound at SS is reached first, so the leads at FF come out at about
+26 to 32 ps for the three large groups and 17 ps for ``pix_ready`` (run
+record Release 1.6 gives each), and hold buffers still make up the rest on
+the worst bits.
+A trial with an aim of 40 ps and a bound of 66 ps reached no more.
+The register port (``reg_clk``) is short by 9 ps at most and keeps its
+clock, as do the scan inputs, whose first registers belong to other groups
+or are single flops.
+
+Setup on the port paths loses the lead at SS.
+An input has 1,000 ps less its 450 ps (span and fill) or 550 ps
+(composition bus) budget, 30 ps of uncertainty, the derates and a setup
+time of about 25 ps, against a path of an input buffer and a short wire,
+so several hundred picoseconds remain after a 60 ps lead.
+The outputs keep their registers at the mean, but for ``span_ready`` and
+``pix_valid``, whose registers belong to the span and ``pix_ready`` groups
+and launch early, so their output hold is repaired like any other
+endpoint's.
+The composition bus's two stages stay two ``core_clk`` cycles apart, since
+the offset moves only the clock of the south stage, and the path between
+them, which crosses the tiles on M7, gains the lead at setup and loses it at
+hold, where it kept over 100 ps.
+A port register's path to the next register loses the lead at hold too.
+The fill stage's next registers had about 27 ps of hold to spare, so some of
+them take a hold buffer instead of the port.
+The scan hops out of a group lose the lead in the same way, one or two
+buffers a hop, and a hop into a tile's chain reaches a register that the
+tile's ``scan_in`` minimum of 0 assumes within 15 ps of its driver, so flat
+timing judges those hops in shift mode at FF.
+
+The layout builds the leads by query.
+Before the tree, the registers that each group's input ports reach without
+another register move behind a root buffer of their own, and the tree
+builder gives each group a balanced subtree and reaches the root early by
+that subtree's delay, as it does a clock gate.
+It may copy a root to reach far registers.
+After the tree, each root is fed from another tree net through a small head
+buffer at that net's nearest pin, chosen for the arrival that gives the
+lead, and the head is sized to bring the group's mean nearest the lead at FF
+without passing the bound at SS.
+Only the head's pin loads the tree net.
+Sign-off lists these registers as clocked apart from the mean for pin
+timing, so its port skew check leaves them out, and the flat timing's
+register skew counts them.
+
 Power grid and IR
 -----------------
 
@@ -394,6 +475,16 @@ their common buffer, while a hop within one net keeps about 20 ps at FF.
   along the placed walk, and its tile chains keep their places.
 * No lockup latch is used: hops that remain short after the ordering get
   hold buffers from the repair.
+  A buffer takes 0.073 um2 (``BUFx2``) or 0.102 um2 (``BUFx4``), and a
+  lockup latch (``DLLx1``) 0.219 um2 and a clock pin on the tree.
+  In the release 1.6 trials 369 of 431 buffered hops took one buffer and
+  37 two, where buffers are smaller; 25 took three or four, where a latch
+  would save 73 buffers in 21 hops.
+  That saving does not reach the scan target, and latches would need a
+  stitching step of their own, so none is used.
+  Ordering the nets from the latest arrival to the earliest tripled the
+  hop wire and failed setup by 63 ps, and a heavier price on hop loss
+  (10 um a picosecond) left more buffers, so the price stays at 4 um.
 * The clock gates' test enable is ``scan_en``.
 
 ``scan_en`` has a planned tree at the top.

@@ -72,3 +72,16 @@ eco-tile-trial,2026-12-26,wfsa_tile,ECO stage and whole sign-off (trial checkout
 eco-tile-hold-margin,2026-12-26,wfsa_tile,ECO stage (scratch folder),,,,,,,,"repair branch exercised with an 80 ps hold margin on the new paths: 8 hold buffers on the ECO's nets alone, start cells and nets held, 35 nets routed in all; not kept"
 eco-top-trial,2026-12-26,wfsa_top,whole sign-off of the ECO top (trial checkout),0.1097,0.000,0.0090,,0,8875.3,60323,"SIGNOFF FAIL: frozen cannot run (frozen.start is the final layout itself, the DEF being a byte copy), levels (the trial tile run had failed its record) and record; top DEF then rewritten against the ECO tile's abstract, frozen passes 25 items with 0 changes"
 release-1.5,2026-12-26,"wfsa_tile_eco, wfsa_top_eco (with wfsa_tile, wfsa_top)",make signoff from a clean clone of 980a3e8 (one call),0.1097,0.000,0.0090,"2,313 tracks (release 1.4's top, unchanged)",0,8875.3,60323,"SIGNOFF PASS wfsa_tile (27), wfsa_top (29), wfsa_tile_eco (28), wfsa_top_eco (30) in 6,974 s; ECO tile: 8 cells added, 5 removed, 0 resized or moved, 30 nets rerouted, frozen held with the 5 swept cells excepted; ECO top frozen 25 items, 0 changes; tile setup +0.0406 hold +0.0068; IR top 1.218%, tile 0.186%, combined 1.755% at 1.25 x; power ratio 2.027; every own script passes on both releases; --release PASS wfsa_tile_eco (29, record 18/18) and wfsa_top_eco (31, record 19/19); DRC --seed 5 and 6 PASS, 470 of 1,152 windows over three draws"
+top-1.6-trace-base,2026-12-26,wfsa_top,routed (dev build),,,,,,,,"release 1.5's top flow rebuilt with the ECO tile's layout views and databases kept before each repair; hold buffers 8,659 (tree 6,817, global 1,569, ECO 273; release 1.5: 8,604); before repair at FF: fill -59.1 ps, comp_in -65.5, span -43.5, scan_in -64.6, pix_ready -21.4, reg -8.7; comp_out +32.5 before the repair at global route"
+top-hold-recovery-grt,2026-12-26,wfsa_top,routed (dev build),,,,,,,,"kept: hold buffers that global routes no longer need recovered with the repair's 10 ps margin (2,506 out); hold buffers 8,013, output ports 189 -> 65"
+top-port-chains,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not kept: 108 tap chains on port register clusters with heads picked by predicted arrival (the memory chains' procs); 131 chains outside the window after a pass, register mean 9 ps later"
+top-port-parent-net,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not kept: port registers moved onto their leaf buffer's input net; leads -17 to +21 ps at FF"
+top-port-two-levels,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not kept: taps two levels up with heads sized to BUFx12f; register mean 26 ps later, leads -97 to +35 ps at FF"
+top-port-small-heads-scan-arrival,2026-12-26,wfsa_top,routed (dev build),-0.0635,,,,,,,"not kept: heads BUFx2 to x4 with level moves (leads -38 to +35 ps at FF) and chains ordered from the latest leaf net to the earliest (hop wire 56,043 -> 150,520 um, setup -63.5 ps at global route); hold buffers 6,995"
+top-port-best-net,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not kept: a tap per leaf cluster, head on the tree net of the measured arrival within 120 um; leads -24 to +56 ps at FF"
+top-port-roots,2026-12-26,wfsa_top,routed and timed by sign-off (dev build),0.1148,,-0.0009,,,,,"kept: a root a group before the tree, fed after it by a head on the tree net that gives the lead; leads at FF fill 31.9, comp_in 26.0, span 22.4, pix_ready 16.7 ps; recovery on the routed top to 5 ps: hold buffers 2,299; sign-off timing: hold -0.9 ps on one scan hop, clocks PASS (port skew 15.0 ps); flat register skew 86.6 ps SS, 57.1 FF; hold across tile edges +4.6 ps"
+top-scan-weight-10,2026-12-26,wfsa_top,routed (trial copy),,,,,,,,"not kept: hop loss priced at 10 um/ps instead of 4; scan-input hold buffers 527 -> 807, hold buffers 2,921"
+top-port-lead-40,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not kept: aim 40 ps at FF, at most 66 at SS; leads at FF no higher (fill 30.6) and one composition root fell to 3.1 ps"
+top-recovery-keep-8,2026-12-26,wfsa_top,routed (dev build),0.1091,,0.0077,"4,152 tracks",,,,"recovery on the routed top to 8 ps: hold buffers 3,165; overflow 4,152 tracks in the last pass, at the same spots over the third buffers of tiles 0 and 1 as release 1.4's"
+top-recovery-repair-4,2026-12-26,wfsa_top,routed (dev build),,,,,,,,"not kept: recovery to 5 ps then a hold repair with a 4 ps margin: 2,303 out, 1,995 back (4,294); the repair prices wires worse than the timer"
+top-recovery-repair-2.5,2026-12-26,wfsa_top,routed (dev build),0.1091,,0.0079,,,,,"not kept: recovery to 6 ps (worst 5.4 ps after the new routes) then a repair with a 2.5 ps margin: 1,996 out, 1,425 back (4,031)"
