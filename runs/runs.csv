@@ -85,3 +85,8 @@ top-port-lead-40,2026-12-26,wfsa_top,clock tree stage (dev build),,,,,,,,"not ke
 top-recovery-keep-8,2026-12-26,wfsa_top,routed (dev build),0.1091,,0.0077,"4,152 tracks",,,,"recovery on the routed top to 8 ps: hold buffers 3,165; overflow 4,152 tracks in the last pass, at the same spots over the third buffers of tiles 0 and 1 as release 1.4's"
 top-recovery-repair-4,2026-12-26,wfsa_top,routed (dev build),,,,,,,,"not kept: recovery to 5 ps then a hold repair with a 4 ps margin: 2,303 out, 1,995 back (4,294); the repair prices wires worse than the timer"
 top-recovery-repair-2.5,2026-12-26,wfsa_top,routed (dev build),0.1091,,0.0079,,,,,"not kept: recovery to 6 ps (worst 5.4 ps after the new routes) then a repair with a 2.5 ps margin: 1,996 out, 1,425 back (4,031)"
+release-1.6-attempt-1,2026-12-26,"wfsa_tile, wfsa_tile_eco, wfsa_top",make signoff from a clean clone of 4e36c4f (one call),,,-0.0009,,0,8446.7,,"stopped at the top's sign-off: SIGNOFF PASS wfsa_tile (27) and wfsa_tile_eco (28), SIGNOFF FAIL wfsa_top on slack alone, hold -0.9 ps at FF and TT in both modes at one scan hop (u_fill.stage_data[1490] to [1552] SI), which the flow's extraction read at 2.5 ps or more after the recovery to 5 ps; top IR 1.308%, DRC 0 on its draw; the own checks did not run"
+top-recovery-fix-2.5,2026-12-26,wfsa_top,routed and timed by sign-off (dev build),0.1148,,-0.0009,,,,,"not kept: recovery to 6 ps, one buffer at each endpoint under 3.5 ps (none): hold buffers 2,606, flow hold +5.4 ps; sign-off hold -0.9 ps at the scan hop of release-1.6-attempt-1, which the flow reads at +6.7 ps (capture clock 10.7 ps later at sign-off)"
+top-recovery-fix-si-8,2026-12-26,wfsa_top,routed and timed by sign-off (dev build),0.1148,,-0.0008,,,,,"not kept: scan inputs under 8 ps buffered too (172): sign-off hold -0.8 ps at a hop out of the composition bus's first stage"
+top-recovery-fix-groups-all,2026-12-26,wfsa_top,routed and timed by sign-off (dev build),,,,,,,,"not kept: every scan input after a leading port register under 20 ps buffered (1,043 endpoints), hops inside a group included; sign-off slack PASS"
+top-recovery-fix-groups,2026-12-26,wfsa_top,routed and timed by sign-off (dev build),0.1148,,0.0002,,,,,"kept: only hops out of a leading group under 20 ps (215 endpoints in all): sign-off slack PASS, hold +1.8 ps at FF, +0.2 ps at SS; hold buffers 2,821 (inputs 1,455, scan 876, outputs 18)"

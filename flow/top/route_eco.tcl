@@ -147,15 +147,19 @@ report_check_types -max_slew -max_capacitance -violators
 
 # HOLD BUFFER RECOVERY
 # On extracted parasitics, every hold buffer that its endpoints can spare
-# while keeping the repair's 5 ps at FF and SS goes, and the joined nets are
-# routed again. The repair is not run again afterwards: it prices wires a
-# little worse than the timer, and after such a recovery it put back 1,995
-# of 2,303 buffers with a 4 ps margin, most on endpoints that kept more.
-# An endpoint that the new routes leave under 2.5 ps gets one buffer of its
-# own instead, which sign-off's extraction, about 2 ps less kind to hold
-# than the flow's, leaves positive.
+# while keeping 6 ps at FF and SS goes, and the joined nets are routed
+# again. The repair is not run again afterwards: it prices wires a little
+# worse than the timer, and after a recovery to 5 ps it put back 1,995 of
+# 2,303 buffers with a 4 ps margin, most on endpoints that kept more. An
+# endpoint that the new routes leave under 3.5 ps, a scan input under 8 ps,
+# or a scan input that a leading port register of another group drives,
+# under 20 ps, gets one buffer of its own instead. Sign-off's extraction
+# puts some leaf nets' clocks later than the flow's: a scan hop between two
+# leaf nets read +6.7 ps here and -0.9 ps at sign-off, its capture clock
+# 10.7 ps later there, and a hop out of the composition bus's first stage
+# passed 8 ps here and read -0.8 ps at sign-off.
 global_route -start_incremental
-set recovered [hold_recovery_candidates 5]
+set recovered [hold_recovery_candidates 6]
 set touched {}
 foreach name $recovered {
     foreach pin_name {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $name/$pin_name]]] }
@@ -172,15 +176,28 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_recover_drc.rpt -verbose 
 read_extracted 5_2_route_recover
 report_worst_slack -min -digits 3
 
+set leading [dict create]
+set channel [open $::env(REPORTS_DIR)/4_port_clock.rpt]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { dict set leading [lindex $line 1] 1 }
+}
+close $channel
+if {![dict size $leading]} { error "route_eco.tcl: no leading port register in 4_port_clock.rpt" }
 set short {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 2.5 -group_path_count 10000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        if {[llength [get_pins -quiet [get_full_name $pin]]]} { lappend short [get_full_name $pin] }
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 20 -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![llength [get_pins -quiet $name]]} continue
+        set slack [get_property $path slack]
+        set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        set out_of_group [expr {[dict exists $leading $start] && ![dict exists $leading [file dirname $name]]}]
+        if {$slack < 3.5 || ([string match */SI $name] && ($slack < 8 || $out_of_group))} {
+            lappend short $name
+        }
     }
 }
 set short [lsort -unique $short]
-puts "endpoints under 2.5 ps of hold after the recovery: [llength $short]"
+puts "endpoints short of hold after the recovery: [llength $short]"
 if {[llength $short]} {
     global_route -start_incremental
     set index 0
