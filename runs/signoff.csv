@@ -33,20 +33,20 @@ wfsa_tile_eco,wire_length_um,94863.6
 wfsa_top,bench_pixels_per_cycle,16
 wfsa_top,bench_virus_from_ns,1395.5
 wfsa_top,bench_virus_to_ns,3203.5
-wfsa_top,cell_area_um2,8875.27
+wfsa_top,cell_area_um2,8488.61
 wfsa_top,core_area_um2,110355
 wfsa_top,die_area_um2,111883
 wfsa_top,die_aspect,2
 wfsa_top,excepted_endpoints,32285
 wfsa_top,exceptions,21
-wfsa_top,hold_slack_ns,0.009038
+wfsa_top,hold_slack_ns,0.000204
 wfsa_top,max_delays_ns,17
 wfsa_top,period_ns,1
-wfsa_top,power_mw,288.473
-wfsa_top,setup_slack_ns,0.109652
-wfsa_top,synth_cells,21501
+wfsa_top,power_mw,286.505
+wfsa_top,setup_slack_ns,0.114792
+wfsa_top,synth_cells,21515
 wfsa_top,timed_endpoints,65741
-wfsa_top,wire_length_um,1.23442e+06
+wfsa_top,wire_length_um,1.25066e+06
 wfsa_top_eco,bench_pixels_per_cycle,16
 wfsa_top_eco,bench_virus_from_ns,1395.5
 wfsa_top_eco,bench_virus_to_ns,3203.5
