@@ -200,11 +200,12 @@ the requirements and the plan alone.
      - The latest tile register 30.5 ps after the mean at SS, a 60 ps lead
        and 10 ps of spread give 100.5 ps of register skew.
      - medium
-     - The bound of 60 ps is on the group's latest register at SS, so the
-       spread lies inside it, and the skew is measured rather than
+     - None to the bound, which is on a group's mean lead at SS; its latest
+       register may pass it by the group's spread (60.5 ps at most in the
+       release). The skew is measured over every register rather than
        summed.
      - Flat timing's register skew at both corners (``make flat-timing``,
-       limit 100 ps): 86.6 ps at SS and 57.1 ps at FF on the trial layout.
+       limit 100 ps): 86.5 ps at SS and 57.1 ps at FF in the release run.
    * - P4
      - ``span_ready`` and ``pix_valid`` are driven by registers of the
        span and ``pix_ready`` groups, so those two outputs launch early and

@@ -12,6 +12,9 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
+``release-1.6`` is the release run of ``make signoff`` that built release
+1.4's tile, the ECO tile and the new top and signed off all three
+configurations (run record Release 1.6).
 ``release-1.5`` is the release run of ``make signoff`` that rebuilt
 release 1.4 and its ECO and signed off all four configurations (run record
 Release 1.5).
@@ -25,6 +28,57 @@ enable tree and clock trees differ; release 1.4's tile is release 1.3's.
 ``handoff-views`` is the first check of the timing views, on the layout
 before release 1.0.
 Power and drop are taken over the steady part of the virus traffic.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the top out again around release 1.5's ECO tile, with the
+port registers of the span, fill, composition and ``pix_ready`` inputs
+clocked ahead of the register mean and most of the top's hold buffers
+recovered (implementation plan, section Port register clocks).
+Ports, pins, function, budgets and the tile are release 1.5's.
+An integrator of release 1.5 takes these views of ``make handoff``
+(``build/handoff``) in its place:
+
+==================  ===========================================================
+View                Release 1.6 against release 1.5
+==================  ===========================================================
+top GDS             new
+top netlist         new
+top SPEF            new, one a corner
+top Liberty         new; arcs as below
+top LEF, SDC        unchanged
+tile views          unchanged but for the dates in the SPEF and GDS
+==================  ===========================================================
+
+The top's timing views moved at its pins as follows (``scripts/liberty_windows.py``
+on release 1.5's and release 1.6's views, each table's first entry, worst
+pin of each group, in ps).
+An input's hold requirement is later where the hold buffers inside the
+block went, and its setup requirement earlier where the port registers now
+clock early.
+
+============  =================  =================  ==================  ==================
+Group         Setup at SS        Hold at FF         Output, latest SS   Output, earliest FF
+============  =================  =================  ==================  ==================
+span in       -87.4 to -79.5     222.1 to 236.0
+span out                                            681.5 to 684.0      372.7 to 318.6
+fill in       -102.2 to -192.6   225.6 to 239.0
+fill out                                            637.8 to 739.9      342.5 to 406.6
+pixel in      -59.0 to -62.2     230.6 to 229.7
+pixel out                                           814.0 to 813.7      317.0 to 302.4
+comp_in       -161.3 to -206.5   233.6 to 235.5
+comp_out                                            660.7 to 649.7      319.7 to 317.0
+register in   64.0 to 56.6       13.6 to 13.4
+register out                                        270.6 to 275.4      99.2 to 98.3
+============  =================  =================  ==================  ==================
+
+The port budgets against the register mean are met as before (sign-off's
+slack and port checks, run record Release 1.6); a chip that times the block
+by its Liberty sees the windows above.
+The figures in the rest of these notes are release 1.4's or release 1.5's
+where they name those runs; the run record Release 1.6 compares the top's
+with release 1.5's.
 
 Release 1.5
 -----------

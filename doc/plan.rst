@@ -353,8 +353,8 @@ top's register mean at SS and 26.9 ps at FF, so no register may lead the
 mean by more than about 69 ps at SS or 73 ps at FF.
 A lead built from tree buffers is about 1.8 times larger at SS than at FF,
 so SS binds.
-We keep about 10 ps of that for the drift to the routed top, and bound each
-group's latest register at 60 ps ahead of the mean at SS.
+We keep about 10 ps of that for a group's own spread and the drift to the
+routed top, and bound each group's mean lead at 60 ps at SS.
 The layout aims each group's mean lead at FF and stops at the bound.
 
 =================================  ===========  ==============  ===================
@@ -378,8 +378,13 @@ or are single flops.
 Setup on the port paths loses the lead at SS.
 An input has 1,000 ps less its 450 ps (span and fill) or 550 ps
 (composition bus) budget, 30 ps of uncertainty, the derates and a setup
-time of about 25 ps, against a path of an input buffer and a short wire,
-so several hundred picoseconds remain after a 60 ps lead.
+time of about 25 ps, against the input buffer and the logic before the
+port register.
+On release 1.6's layout, before the repair after the tree, the worst input
+paths keep 40 ps at SS (``pix_ready``, whose registers are the output
+queue's read pointer), 98 ps (span, through the dispatcher's queue write),
+199 ps (fill) and 220 ps (composition bus); the routed top keeps 115 ps
+over all paths.
 The outputs keep their registers at the mean, but for ``span_ready`` and
 ``pix_valid``, whose registers belong to the span and ``pix_ready`` groups
 and launch early, so their output hold is repaired like any other
