@@ -308,6 +308,33 @@ The likely mechanism, not traced to a register, is that the table's output
 changes at once on the clock edge, and a register behind a deeper part of
 the zero-delay clock tree then takes the new value in the same cycle.
 
+Release 1.6 top
+---------------
+
+Release 1.6 changes only the top's layout, so the bench, coverage, mutants
+and equivalence runs are those of the shipped design (the patched RTL), run
+again by ``make signoff`` on the new top, and every own script of the
+release runs on the ECO tile and the new top (run record Release 1.6).
+The new or changed checks and records:
+
+* ``make check-targets`` reads the pending list: a target listed there
+  whose figure misses is printed as open and does not fail the run, one
+  that is met fails, and one that cannot be measured fails.
+  ``make check-targets-bad`` shows both cases, and every new bound failing
+  on a bad figure, on the release build.
+* The port registers' leads and the hold buffer census by port group are
+  records, not checks: ``scripts/port_trace.tcl`` gives each group's worst
+  hold before a repair and its registers' clock arrival on the mean, and
+  ``scripts/hold_groups.py`` counts a census by group (it fails on a
+  missing or empty census).
+* Sign-off judges the leading registers: its clocks check leaves out the
+  registers listed as clocked apart for pin timing and holds the other 997
+  port registers to the mean, its slack check times every port and scan
+  hop at both corners in both modes, and flat timing counts the leading
+  registers in the register skew and times the hops into the tiles.
+* The scan shift simulation runs on the new top's chains, whose hops now
+  include those out of the leading groups, and passes on all 17.
+
 Release 1.5 ECO
 ---------------
 
