@@ -25,8 +25,16 @@ Tile (hardened)   ``wfsa_tile``               ``u_tile_0`` to       25,000      
 ================  ==========================  ====================  ==========  ==========
 
 The planned sizes are those of the first synthesis, before scan, clock
-trees and repair, with ``LANES`` at 2, the upper end of its range (the run
-record Trial synthesis and the lane count).
+trees and repair, with two lanes a tile (the run record Trial synthesis and
+the lane count).
+
+The lane count is fixed at 2.
+Lane 0 resolves pixel ``x`` and lane 1 pixel ``x + 1`` of every pair, and
+``pair_data`` carries both.
+A tile with one lane would have to take each pair in two passes and join
+the two pixels before the output queue, and no such tile is built, so the
+tile's ``LANES`` parameter keeps its name and elaboration stops at any value
+other than 2 (``make tile-lanes-bad`` shows it at 1 and 3).
 
 Tiles 0 to 3 serve eye 0 and tiles 4 to 7 eye 1.
 Tile ``k`` of an eye takes pixels ``x0 + 8m + 2k`` and ``x0 + 8m + 2k + 1`` of

@@ -32,6 +32,13 @@ module wfsa_tile
   localparam int OUT_DEPTH = 20;
   localparam int PAIR_W    = 30 * LANES;
 
+  // The lane count is fixed at 2. Lane 0 resolves pixel x and lane 1 pixel
+  // x + 1 of each pair; a tile with one lane would need two passes a pair
+  // and a pair register before the output queue, and none is built.
+  if (LANES != 2) begin : g_lanes_fixed
+    $fatal(1, "wfsa_tile: LANES = %0d is not supported; the lane count is fixed at 2", LANES);
+  end
+
   logic                        rst_n;
   logic                        job_valid_q;
   logic [24:0]                 job_data_q;

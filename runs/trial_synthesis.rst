@@ -11,14 +11,19 @@ Level                  ``LANES``    Cells        Notes
 =====================  ===========  ===========  ==============================
 Tile                   2            15,743       4,372 registers, 2,602.9 um2,
                                                  SLVT 5.8%
-Tile                   1            10,614       synthesis only, not built
+Tile                   1            10,614       synthesis only, not built;
+                                                 a tile that resolves only
+                                                 pixel ``x`` of each pair
 Top (own logic)        2            21,035       10,365 registers, tiles as
                                                  black boxes
 =====================  ===========  ===========  ==============================
 
 The plan estimated 25,000 cells a tile and 17,000 for the top's own logic.
-Two lanes is the upper end of the parameter's range and still comes nearest
-the tile estimate, so ``LANES`` stays at 2.
+Two lanes come nearest the tile estimate, so the lane count stays at 2.
+The one-lane count is of the RTL as it then stood, which gave lane 0 pixel
+``x`` of each pair and left pixel ``x + 1`` at 0 in ``pair_data``.
+Such a tile does not keep the tile interface, so the lane count is fixed at
+2, and the tile refuses to elaborate with any other ``LANES``.
 The planned size is corrected to about 16,000 cells a tile and 21,000 for
 the top, about 150,000 in all, before scan, clock trees and repair.
 Both are well inside the specification's ceilings (50,000 and 34,000 cells).
