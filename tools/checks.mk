@@ -317,3 +317,24 @@ reset-xcheck-bad: $(CHECKS_BUILD)/cells.v
 	$(RESET_SIMULATOR) -nospecify -f $(abspath $(RESET_BAD)/tile.f) --top reset_xcheck_tile > $(RESET_BAD)/tile.log 2>&1; test $$? -eq 1
 	grep -m 3 'unknown job_credit' $(RESET_BAD)/tile.log
 	grep -q '^FATAL: .*RESET XCHECK FAIL' $(RESET_BAD)/tile.log
+
+# LANE COUNT
+# The tile elaborates with two lanes and refuses any other count. Lint reads
+# no library, so the clock gate cell is declared empty.
+LANES_BUILD := build/lanes
+LANES_LINT = $(SYNTHESIS_TOOL) lint --top wfsa_tile --blackbox ICGx1_ASAP7_75t_R $(LANES_BUILD)/cells.sv -f $(LANES_BUILD)/files.f
+
+.PHONY: tile-lanes-bad
+tile-lanes-bad:
+	rm -rf $(LANES_BUILD)
+	mkdir -p $(LANES_BUILD)
+	$(TILE_FLOW) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p' | tr ' ' '\n' | grep . > $(LANES_BUILD)/files.f
+	grep -q '/rtl/wfsa_tile.sv$$' $(LANES_BUILD)/files.f
+	printf 'module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\nendmodule\n' \
+	    > $(LANES_BUILD)/cells.sv
+	$(LANES_LINT) -G LANES=2 > $(LANES_BUILD)/lanes_2.log 2>&1 || { cat $(LANES_BUILD)/lanes_2.log; exit 1; }
+	for count in 1 3; do \
+	    $(LANES_LINT) -G LANES=$$count > $(LANES_BUILD)/lanes_$$count.log 2>&1; \
+	    test $$? -eq 1 || { echo "the tile elaborated with LANES = $$count"; exit 1; }; \
+	    grep -F "LANES = $$count is not supported" $(LANES_BUILD)/lanes_$$count.log || exit 1; \
+	done
