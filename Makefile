@@ -341,7 +341,7 @@ eco-src:
 # --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top shipped-checks
-signoff: signoff-tile signoff-eco-tile eco-tile-views signoff-top check-floorplan bench-top shipped-checks \
+signoff: signoff-tile signoff-eco-tile eco-tile-views signoff-top check-floorplan top-check-floorplan-final bench-top shipped-checks \
          eco-equivalence eco-equivalence-bad eco-bench-gate eco-bench-bad
 
 signoff-tile: tile-final tile-sources tile-layout-views
@@ -516,7 +516,40 @@ ci-tile: tile-log-check
 
 equiv-tile: tile-equivalence
 
-check-floorplan: tile-check-floorplan
+check-floorplan: tile-check-floorplan top-check-floorplan
+
+# TOP FLOORPLAN CHECK
+# The top's port groups on their edges and layers, and its macros in their
+# orientations, read from the placed top's DEF, or the final one in make
+# signoff.
+TOP_CHECKED_DEF ?= $(TOP_PLACED_DEF)
+TOP_FLOORPLAN_BAD := build/top-floorplan-bad
+
+.PHONY: top-check-floorplan top-check-floorplan-final top-check-floorplan-bad
+top-check-floorplan:
+	test -s $(TOP_CHECKED_DEF) || { echo "no top DEF at $(TOP_CHECKED_DEF): run make early-top or make top-final first"; exit 1; }
+	$(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
+	    DEF_FILE=$(abspath $(TOP_CHECKED_DEF))
+
+top-check-floorplan-final:
+	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECKED_DEF=$(TOP_FINAL_DEF)
+
+# A copy of the checked DEF with pix_valid moved to the west edge, fill_valid
+# on M6, one north buffer and one descriptor SRAM turned.
+top-check-floorplan-bad:
+	test -s $(TOP_CHECKED_DEF) || { echo "no top DEF at $(TOP_CHECKED_DEF): run make early-top or make top-final first"; exit 1; }
+	rm -rf $(TOP_FLOORPLAN_BAD)
+	mkdir -p $(TOP_FLOORPLAN_BAD)
+	python3 scripts/bad_top_def.py $(TOP_CHECKED_DEF) $(TOP_FLOORPLAN_BAD)/bad.def
+	$(TOP_STAGES) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan_bad \
+	    DEF_FILE=$(abspath $(TOP_FLOORPLAN_BAD)/bad.def) > $(TOP_FLOORPLAN_BAD)/check.log 2>&1; test $$? -ne 0
+	grep -F 'FAIL: pix_valid lies at (0.000, ' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -F 'FAIL: fill_valid is on M6, not M4' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -F 'FAIL: u_buf_t5_b2.u_macro is R0, not R180' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -F 'FAIL: u_buf_t5_b2.u_macro has its pins on its west side, not its east side' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -F 'FAIL: u_desc.u_ram_0.u_macro is MY, not R0' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -F 'FAIL: u_desc.u_ram_0.u_macro has its pins on its east side, not its west side' $(TOP_FLOORPLAN_BAD)/check.log
+	grep -E '^top floorplan check: 6 failures' $(TOP_FLOORPLAN_BAD)/check.log
 
 early: early-tile early-top
 

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(bench-top bench-tile bench-eco-tile eco-bench-sim bench-sim bench-latency-bad ci-tile equiv-tile early check-floorplan scan-shift-tile scan-shift-broken reset-xcheck reset-xcheck-bad)
+steps=(bench-top bench-tile bench-eco-tile eco-bench-sim bench-sim bench-latency-bad tile-lanes-bad ci-tile equiv-tile early check-floorplan top-check-floorplan-bad scan-shift-tile scan-shift-broken reset-xcheck reset-xcheck-bad)
 passed=0
 failed=0
 failures=()
