@@ -28,10 +28,23 @@ Signal                  Direction  Description
 ``scan_out[16:0]``      out        scan chain outputs
 ======================  =========  ==========================================
 
+Either clock may run slower than its nominal period, as long as
+``core_clk`` is not slower than ``reg_clk``.
+The access latency formula (section Register port) holds at any such pair
+for a request whose ``reg_req`` is still low at the first ``reg_clk`` edge
+after ``reg_ack`` falls, and for every request while ``Tcore`` is at most
+two thirds of ``Treg``.
+Otherwise a request can wait one or two ``reg_clk`` cycles more for the
+core to clear the previous acknowledge.
+The clocks may also stop, ``reg_clk`` while the register port is idle
+(``reg_req`` and ``reg_ack`` low) and ``core_clk`` while no transfer is in
+flight.
+
 Each reset is asserted asynchronously and released synchronously to its own
 clock by one synchronizer at the top.
 With ``test_mode`` high the synchronizer is bypassed and the reset port
-drives the logic directly.
+drives the logic directly, and ``test_mode`` changes only while both resets
+are asserted.
 
 Minimum reset lengths:
 
@@ -165,7 +178,8 @@ Software must keep two rules that the hardware does not check:
   the edge and the bilinear filter reads the next column and row.
   The renderer stores that margin around each region, and ``(u0, v0)``
   points inside it.
-* Window. Two different texels read by one span never share a buffer word.
+* Window. Two different texels read by one span never share a buffer word
+  (a texel of zero weight counts as no read).
   The window offsets of the regions in one grid row are chosen to keep
   them apart.
 
@@ -229,7 +243,8 @@ Pixel stream
 ------------
 
 ``pix_valid``, ``pix_ready`` and ``pix_data[479:0]`` form a valid/ready
-stream on ``core_clk``.
+stream on ``core_clk``, and ``pix_valid`` stays high, with ``pix_data``
+unchanged, until the beat is accepted.
 Each accepted span gives ``beats_m1 + 1`` beats, in span order, and spans
 leave in the order they were accepted.
 
@@ -303,12 +318,12 @@ Access                                                 ``S``       ``L`` at
 Descriptor: even write, odd write without its staged   3           6
 word, any access while BIST is busy
 Descriptor: read, odd write that commits a pair        4           6
-Descriptor access that needs its eye's SRAM while a    up to 15    up to 10
+Descriptor access that needs its eye's SRAM while a    up to 16    up to 10
 table load of that eye runs                            more
 =====================================================  ==========  ==========
 
 An access therefore takes 5 to 10 ``reg_clk`` cycles from ``reg_req``
-rising to ``reg_ack`` rising, with ``S`` from 1 to 19.
+rising to ``reg_ack`` rising, with ``S`` from 1 to 20.
 ``reg_ack`` falls on the second ``reg_clk`` edge after ``reg_req`` falls,
 so a host that lowers ``reg_req`` in the cycle in which it sees ``reg_ack``
 completes an access, up to ``reg_ack`` falling, in 7 to 12 cycles.
@@ -336,17 +351,22 @@ Address              Name             Acc  Contents
 other                none             -    reads 0, writes have no effect
 ===================  ===============  ===  ==========================================
 
-Descriptor writes are committed as pairs:
+Descriptor writes are committed as pairs, through one staged word shared by
+both eyes:
 
 * A write of word ``2d`` is staged and not written to the SRAM.
-  A later write of an even word replaces the staged one.
+  A later write of an even word of either eye replaces the staged one.
 * A write of word ``2d + 1`` writes the staged word ``2d`` (when the staged
-  word is for the same ``d``) and word ``2d + 1`` to the SRAM in two
+  word is for the same eye and ``d``) and word ``2d + 1`` to the SRAM in two
   consecutive cycles, then acknowledges.
-  Without a staged word for ``d`` it writes word ``2d + 1`` alone.
+  Without a staged word for that eye and ``d`` it writes word ``2d + 1``
+  alone.
   Either way the staged word is then cleared, and the eye's reload flag is
   set.
 * A read returns the SRAM word, never a staged value.
+* Only descriptor writes made while BIST is not busy, and a core reset,
+  change the staged word.
+  Reads, accesses to ``0x100`` to ``0x1FF`` and BIST keep it.
 
 A table load therefore never sees half a descriptor.
 
@@ -376,11 +396,13 @@ Order where requests meet
 ========================================  ====================================
 Requests                                  Outcome
 ========================================  ====================================
-Fill accepted before a span               visible to every pixel of the span
+Fill accepted before a span or at the     visible to every pixel of the span
+same edge
 Fill accepted after a span, same word     free: the span may see the old or
 as a word the span reads                  the new word, so the producer must
                                           not overwrite a word that an
-                                          unfinished span reads
+                                          unfinished span reads (a texel of
+                                          zero weight counts as no read)
 Read and fill on one word in one cycle    the read returns the old word
 Descriptor commit acknowledged before a   the span uses the new descriptor
 span is accepted
@@ -413,10 +435,11 @@ down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one 64-bit words.
 Tile buffer writes go through the fill path and reads through the tiles'
 bank ports, and each tile compares its own four banks.
 A fail bit is set by any read that differs from the expected word.
+``span_ready`` and ``fill_ready`` fall at the same edge for BIST and rise at
+the same edge after it.
 If no span is unfinished and no fill has been accepted in the four cycles
-before ``fill_ready`` falls for BIST, ``span_ready`` and ``fill_ready`` stay
-low for exactly 1,356 ``core_clk`` cycles, and never for fewer when traffic
-must drain first.
+before ``fill_ready`` falls for BIST, they stay low for exactly 1,356
+``core_clk`` cycles, and never for fewer when traffic must drain first.
 
 Resets
 ------
@@ -426,7 +449,8 @@ No port accepts a transfer while the logic behind it is in reset.
 reset is asserted, and ``reg_ack`` is low while the register reset is
 asserted.
 After the core reset ends, ``span_ready`` and ``fill_ready`` rise once the
-tiles have left reset, a few cycles later.
+tiles have left reset, after the seventh ``core_clk`` edge that follows the
+release (the fifth with ``test_mode`` high).
 
 =====================  =====================================================
 Reset                  Discards
@@ -445,8 +469,10 @@ Descriptor SRAM contents are kept over a core reset, except a descriptor
 whose commit the reset cut.
 An access in progress when ``reg_rst_n`` falls is abandoned: its write is
 done in full or not at all, and no acknowledge is given for it.
-An access in progress when ``core_rst_n`` falls is completed after the core
-reset ends, and a write may then be done twice.
+An access in progress when ``core_rst_n`` falls is acknowledged either with
+its result from before the reset, possibly while the reset is still
+asserted, or after the reset ends, in which case it is done again and a
+write may be done twice.
 An access offered while the core is in reset is acknowledged only after the
 core reset ends.
 
@@ -462,7 +488,9 @@ read-data register with no logic in front of it.
 Port                      Direction  Description
 ========================  =========  ========================================
 ``core_clk``              in         core clock
-``tile_rst_n``            in         synchronous reset, active low
+``tile_rst_n``            in         synchronous reset, active low, held
+                                     low for at least 32 ``core_clk``
+                                     cycles
 ``job_valid``             in         a job this cycle
 ``job_data[24:0]``        in         ``{blank, y[11:0], x[11:0]}``, ``x``
                                      even
@@ -509,16 +537,24 @@ Bank reads.
 by the buffers at the end of cycle ``t``, and the top returns the words on
 ``bank_rdata`` in cycle ``t + 1``.
 A tile reads each bank at most once a cycle.
-``bank_raddr`` is significant only in a cycle where ``bank_ren`` is high.
+``bank_raddr`` is significant only in a cycle where ``bank_ren`` is high,
+and a bank's ``bank_rdata`` only in a cycle that follows a read of that
+bank.
 
 Pixel pairs.
 The tile starts with 8 pair credits after reset, sends a pair only with a
 credit, and gets one back for each ``pair_pop`` pulse.
-Pairs leave in job order, 14 cycles after the job's input register for a
-pair without a second fetch and 15 with one, whenever the credits allow.
+Pairs leave in job order whenever the credits allow, with ``pair_valid``
+rising 14 cycles after the job enters stage 0 (the register that takes it
+from the input queue) for a pair without a second fetch and 15 with one.
+A job that finds the input queue empty enters stage 0 three cycles after its
+``job_valid`` at the pins (two after the input port register), so its
+``pair_valid`` rises 17 or 18 cycles after ``job_valid``.
 
 BIST.
 ``bist_en`` is raised only when the tile holds no job.
 A ``bist_rd`` at the tile's pins in cycle ``t`` reads all four banks at
 ``bist_addr`` with ``bank_ren`` high at the pins in cycle ``t + 2``, and
 its result is in ``bist_fail`` by cycle ``t + 6``.
+With no read in flight, a ``bist_clear`` at the pins in cycle ``t`` gives
+``bist_fail`` 0 from cycle ``t + 2``, and a tile reset clears ``bist_fail``.

@@ -7,10 +7,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M5 and M6 keep the tile's 5.4 um pitch. Straps at 2.16 um lowered the
-# worst drop at the pixel collector by a third, but raised the routing
-# overflow in the strips by a quarter, and the strips have the fewest
-# horizontal tracks of the top.
+# M5 and M6 give each rail a strap every 5.4 um, against the tile's 2.16 um
+# on M5 and 4.32 um on M6. Straps at 2.16 um lowered the worst drop at the
+# pixel collector by a third, but raised the routing overflow in the strips
+# by a quarter, and the strips have the fewest horizontal tracks of the top.
 #
 # M8 and M9 carry power only, so both are dense. M8 gives each rail a third
 # of every band, about 12 um of a bank band. M9 straps sit at a fifth of the
