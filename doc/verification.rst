@@ -252,6 +252,29 @@ Own checks
   ``make check-targets-bad`` sees these three lines fail on their figures.
   ``make hold-census`` tables the hold buffers of each level by stage and by
   the pins that they protect.
+* Floorplan check (``make check-floorplan``), in CI on the placed tile and
+  top, and in ``make signoff`` on the final top as well.
+  At the tile it holds utilization, outline, signal and supply layers, and
+  every pin on the south edge with each bank's pins at their buffer gap.
+  At the top every signal port must belong to a group with its edge and
+  layer from the integration notes (section Outline and pins): span, fill,
+  register, clock and test ports west on M4, pixels east on M4,
+  ``comp_in`` south and ``comp_out`` north on M5, with each ``comp_out``
+  bit above its ``comp_in`` bit.
+  Its 42 macros must stand as the plan places them (sections Memories and
+  Floorplan):
+  tiles ``R0`` in the south row and ``MX`` in the north row with their pins
+  toward their strip, each tile's buffer pairs facing across their gap with
+  the north strip the south strip mirrored, and both descriptor SRAMs in
+  the west block with their pins facing west, toward the dispatcher.
+  A macro's pin side is the side nearest the mean center of its placed
+  signal pins.
+  ``make top-check-floorplan-bad`` sees six failures on a copy of the top's
+  DEF with ``pix_valid`` on the west edge, ``fill_valid`` on M6, one north
+  buffer and one descriptor SRAM turned.
+* Lane count (``make tile-lanes-bad``): the tile elaborates with two lanes
+  and stops with its own message at ``LANES`` 1 and 3.
+  The target fails on RTL that elaborates with one lane.
 * Flat timing of the routed top with the tile's netlist and parasitics in
   every instance (``make flat-timing``): setup at SS and hold at FF in both
   modes, paths between tile registers and the memories, paths across tile
