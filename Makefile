@@ -341,7 +341,7 @@ eco-src:
 # --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top shipped-checks
-signoff: signoff-tile signoff-eco-tile eco-tile-views signoff-top check-floorplan top-check-floorplan-final bench-top shipped-checks \
+signoff: signoff-tile signoff-eco-tile eco-tile-views signoff-top tile-check-floorplan top-check-floorplan-final bench-top shipped-checks \
          eco-equivalence eco-equivalence-bad eco-bench-gate eco-bench-bad
 
 signoff-tile: tile-final tile-sources tile-layout-views
@@ -520,8 +520,8 @@ check-floorplan: tile-check-floorplan top-check-floorplan
 
 # TOP FLOORPLAN CHECK
 # The top's port groups on their edges and layers, and its macros in their
-# orientations, read from the placed top's DEF, or the final one in make
-# signoff.
+# orientations, read from the placed top's DEF in CI and from the final one
+# in make signoff, whose flow writes no placed DEF.
 TOP_CHECKED_DEF ?= $(TOP_PLACED_DEF)
 TOP_FLOORPLAN_BAD := build/top-floorplan-bad
 
