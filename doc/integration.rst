@@ -12,6 +12,9 @@ implementation plan (Wickham-FSA implementation plan).
 
 Every figure here names the run that made it, and the runs are recorded
 with the project.
+``release-1.6.1`` is the run of ``make signoff`` that built release 1.6's
+design again with the lane count fixed and the top's floorplan checked
+(run record Release 1.6.1).
 ``release-1.6`` is the release run of ``make signoff`` that built release
 1.4's tile, the ECO tile and the new top and signed off all three
 configurations (run record Release 1.6).
@@ -28,6 +31,24 @@ enable tree and clock trees differ; release 1.4's tile is release 1.3's.
 ``handoff-views`` is the first check of the timing views, on the layout
 before release 1.0.
 Power and drop are taken over the steady part of the virus traffic.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 ships release 1.6's views unchanged: GDS, netlists, SPEF,
+LEF and Liberty come from the same layout, built again by ``make signoff``
+(run ``release-1.6.1``).
+The interface document is more exact in places that an integrator's
+register driver or reset sequence may rely on:
+
+* A descriptor access behind a table load of its eye can take ``S`` up to
+  20; ``L`` at 1.0 and 4.0 ns stays within 5 to 10 ``reg_clk`` cycles.
+* An access in progress when ``core_rst_n`` falls may be acknowledged
+  while the core reset is asserted, with its result from before it.
+* With ``core_clk`` slower than nominal, a request whose ``reg_req`` is
+  high at the first ``reg_clk`` edge after ``reg_ack`` falls can take one
+  ``reg_clk`` cycle more than the latency formula, unless ``Tcore`` is at
+  most two thirds of ``Treg``.
 
 Release 1.6
 -----------

@@ -1,6 +1,31 @@
 Wickham-FSA release notes
 =========================
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 ships release 1.6's layout, built again from commit
+bcc27f2, on which one call of ``make signoff`` signed off ``wfsa_tile``,
+``wfsa_tile_eco`` and ``wfsa_top`` with release 1.6's recorded figures
+(run record Release 1.6.1).
+
+Changes:
+
+* The tile's lane count is fixed at 2, and elaboration stops at any other
+  ``LANES``.
+  A tile elaborated with one lane returned 0 for pixel ``x + 1`` of every
+  pair; the two-lane tile's netlist is unchanged.
+* A floorplan check of the top holds every signal port to its edge and
+  layer and the 42 macros to the plan's orientations, in CI on the placed
+  top and in ``make signoff`` on the final top.
+* The interface specification gives a descriptor access up to 16 more
+  cycles behind a table load (``S`` up to 20), says that an access cut by
+  the core reset may be acknowledged during the reset with its earlier
+  result, and states the latency reference points, the staged descriptor
+  word, same-edge fill ordering, ready timing after reset and BIST, clock
+  stopping and slowing, ``test_mode`` changes, the tile's reset length,
+  BIST clear and bank read data, and zero-weight texels.
+
 Release 1.6
 -----------
 
