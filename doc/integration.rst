@@ -46,9 +46,10 @@ register driver or reset sequence may rely on:
 * An access in progress when ``core_rst_n`` falls may be acknowledged
   while the core reset is asserted, with its result from before it.
 * With ``core_clk`` slower than nominal, a request whose ``reg_req`` is
-  high at the first ``reg_clk`` edge after ``reg_ack`` falls can take one
-  ``reg_clk`` cycle more than the latency formula, unless ``Tcore`` is at
-  most two thirds of ``Treg``.
+  high at the first ``reg_clk`` edge after ``reg_ack`` falls can take up
+  to two ``reg_clk`` cycles more than the latency formula (its request
+  level rises on the third edge in place of the second), unless ``Tcore``
+  is at most two thirds of ``Treg``.
 
 Release 1.6
 -----------

@@ -34,8 +34,9 @@ The access latency formula (section Register port) holds at any such pair
 for a request whose ``reg_req`` is still low at the first ``reg_clk`` edge
 after ``reg_ack`` falls, and for every request while ``Tcore`` is at most
 two thirds of ``Treg``.
-Otherwise a request can take one ``reg_clk`` cycle more, while the core
-clears the previous acknowledge.
+Otherwise a request can take up to two ``reg_clk`` cycles more (its
+request level rises on the third edge in place of the second), while the
+core clears the previous acknowledge.
 The clocks may also stop, ``reg_clk`` while the register port is idle
 (``reg_req`` and ``reg_ack`` low) and ``core_clk`` while no transfer is in
 flight.

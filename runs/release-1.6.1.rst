@@ -140,7 +140,10 @@ A host that raises ``reg_req`` as soon as it sees ``reg_ack`` fall is then
 held back whenever ``Tcore`` exceeds about two thirds of ``Treg``.
 The level falls within three ``core_clk`` edges, so at most three
 ``reg_clk`` cycles after the old request level falls, and such a request
-is one ``reg_clk`` cycle late at most.
+was taken here to be one ``reg_clk`` cycle late at most.
+That bound is one cycle short, because the formula's ``phase`` is counted
+from the second edge (run record Register access latency at slower
+clocks).
 A scratch simulation of the register port alone, with 200 back-to-back
 reads of ``BIST_STAT`` a run at one clock phase, matched the formula at 1 and 2 ns against 4 ns, and took one edge more for 66 of 200
 accesses at 2.8 ns against 4 ns and for 199 of 200 at 4 ns against 4 ns and

@@ -93,3 +93,4 @@ top-recovery-fix-groups,2026-12-26,wfsa_top,routed and timed by sign-off (dev bu
 release-1.6,2026-12-26,"wfsa_tile, wfsa_tile_eco, wfsa_top",make signoff from a clean clone of 8a72b3c (one call),0.1148,0.000,0.0002,"4,152 tracks",0,8488.6,55178,"SIGNOFF PASS wfsa_tile (27), wfsa_tile_eco (28), wfsa_top (29) in 4,447 s, every own script passing, four hold-buffer targets open on the pending list; --release PASS wfsa_tile_eco (29, record 18/18, 1,248 s) and wfsa_top (30, record 19/19, 3,782 s); DRC seeds 7 to 11 PASS, 616 of 1,152 windows over six draws; top hold buffers 2,821 (inputs 1,455, outputs 18, scan 876), die 7,245; leads at FF 16.7 to 31.9 ps; flat skew 86.5 / 57.1 ps; IR top 1.308%, combined 1.867%; power ratio 2.000; leakage 42.9 uW"
 release-1.6.1-attempt-1,2026-12-27,"wfsa_tile, wfsa_tile_eco, wfsa_top","make signoff from a clean clone of 9e309c0 (one call), stopped at check-floorplan",0.1148,0.000,0.0002,"4,152 tracks",0,8488.6,55178,"SIGNOFF PASS wfsa_tile (28), wfsa_tile_eco (29), wfsa_top (30), records 17/17, 18/18, 19/19, in 4,602 s; then check-floorplan failed: the top's placed DEF is not built by make signoff; the rest of the targets passed in the same clone on bcc27f2 (1,147 s); see release-1.6.1.rst"
 release-1.6.1,2026-12-27,"wfsa_tile, wfsa_tile_eco, wfsa_top",make signoff from a clean clone of bcc27f2 (one call),0.1148,0.000,0.0002,"4,152 tracks",0,8488.6,55178,"SIGNOFF PASS wfsa_tile (28), wfsa_tile_eco (29), wfsa_top (30) in 5,532 s with release 1.6's recorded figures; every own script passing, top floorplan check passed; LANES fixed at 2 (tile netlist byte-identical); final DEFs and netlists identical to the first call's; four hold-buffer targets open on the pending list"
+register-latency,2026-12-27,wfsa_regport (register port alone),scratch simulation of back-to-back register reads at 17 clock pairs,,,,,,,,"no layout; up to two reg_clk cycles over the latency formula with reg_req raised as soon as reg_ack falls and Tcore above 2/3 Treg (150 of 300 at 3.5 / 4.0 ns), none with reg_req low at the first edge after; documents mended; see register-latency.rst"
